@@ -1,0 +1,171 @@
+#!/usr/bin/env python3
+# ============================================================================
+# loop_gains.py: timing loop and lock detector on long sub-bands
+# ============================================================================
+
+import argparse
+import math
+import sys
+
+import numpy as np
+
+import cases
+import channelizer as chn
+
+LOADINGS = {
+    "alternate": 2,
+    "every": 1,
+}
+
+
+# ============================================================================
+# Signals
+# ============================================================================
+
+def bin_sequences(raster, frames, spacing, bins, seed, coef, taps):
+    """Bin samples of the measured channels in a sub-band loaded every spacing bins."""
+    rng = np.random.default_rng(seed)
+    channels = cases.occupied(raster, range(-24, 25, spacing), rng)
+    band, timing = cases.sub_band(frames, raster, channels, rng)
+    samples = cases.quantize(band)
+    x_re, x_im = chn.fft64(*chn.fft_input(*chn.filter_bank(samples, coef, taps)))
+    sequences = {b: [chn.capture(x_re, x_im, frame, b % chn.BRANCHES) for frame in range(frames)] for b in bins}
+    return sequences, timing
+
+
+def loop_settings(registers, raster, step_error):
+    image = dict(chn.REGISTER_RESET)
+    image.update(registers)
+    image[0x00] = 0x8000
+    image[0x08] = cases.step_value(raster, step_error)
+    return chn.Settings(image)
+
+
+# ============================================================================
+# One slot
+# ============================================================================
+
+def track(sequence, settings, first):
+    """On-time interpolants of one slot, as rows of the model's trace."""
+    slot = chn.Slot(settings.gain0)
+    rows = []
+    for frame in range(first, len(sequence)):
+        output = slot.sweep(*sequence[frame], settings, 0)
+        if output is not None and output[2]:
+            rows.append((frame, 0, slot.error, slot.average, int(slot.locked), slot.gain, slot.integrator, slot.mu))
+    return rows
+
+
+def locked_figures(rows, timing, taps, steady):
+    """Acquisition, offset, jitter, slips and lock flag of a slot on a correct step."""
+    frame = np.array([row[0] for row in rows])
+    error = cases.timing_error(rows, timing, taps)
+    unwrapped = np.unwrap(2 * math.pi * error) / (2 * math.pi)
+    late = frame >= steady
+    offset, jitter = cases.circular(error[late])
+    distance = np.abs((error - offset + 0.5) % 1 - 0.5)
+
+    # Acquired at the first interpolant within 0.1 symbol of the final offset
+    near = np.flatnonzero(distance < 0.1)
+    acquired = frame[near[0]] if len(near) else None
+
+    # Whole symbols gained or lost after acquisition
+    slips = 0
+    if acquired is not None:
+        symbols = np.round(unwrapped[frame >= acquired] - unwrapped[-1])
+        slips = int(np.count_nonzero(np.diff(symbols)))
+
+    flag = np.array([row[4] for row in rows])
+    first_set = frame[np.argmax(flag)] if flag.any() else None
+    clear = float(np.mean(flag[late] == 0))
+    return dict(acquired=acquired, offset=offset, jitter=jitter, slips=slips, first_set=first_set, clear=clear)
+
+
+def early(figures):
+    """True if the lock flag was set before the loop came within 0.1 symbol."""
+    if figures["first_set"] is None:
+        return False
+    return figures["acquired"] is None or figures["first_set"] < figures["acquired"]
+
+
+def slipping_figures(rows, start):
+    frame = np.array([row[0] for row in rows])
+    average = np.array([row[3] for row in rows]) >> 8
+    flag = np.array([row[4] for row in rows])
+    late = frame >= start
+    return dict(set=float(np.mean(flag[late])), peak=int(average[late].max()))
+
+
+# ============================================================================
+# Report
+# ============================================================================
+
+def spread(figures, key, first):
+    """Median and largest frame of one event, counted from the first live frame."""
+    values = [item[key] - first for item in figures if item[key] is not None]
+    missing = len(figures) - len(values)
+    text = f"{np.median(values):.0f}/{max(values)}" if values else "-"
+    return text + (f" ({missing} never)" if missing else "")
+
+
+def study(raster, loading, arguments, registers, coef, taps):
+    spacing = LOADINGS[loading]
+    bins = list(range(-10, 11, spacing)) if spacing == 1 else list(range(-12, 13, spacing))
+    sequences, timing = bin_sequences(raster, arguments.frames, spacing, bins, arguments.seed + raster, coef, taps)
+    first = 2 * taps - 1
+    steady = arguments.frames // 2
+
+    locked = []
+    settings = loop_settings(registers, raster, 0.0)
+    for b in bins:
+        locked.append(locked_figures(track(sequences[b], settings, first), timing[b], taps, steady))
+
+    slipping = []
+    for step_error in (-arguments.step_error, arguments.step_error):
+        settings = loop_settings(registers, raster, step_error)
+        for b in bins:
+            slipping.append(slipping_figures(track(sequences[b], settings, first), steady))
+
+    return {
+        "raster": f"{raster} MHz",
+        "loading": loading,
+        "channels": f"{len(bins)}",
+        "acquired": spread(locked, "acquired", first),
+        "jitter median": f"{np.median([item['jitter'] for item in locked]):.3f}",
+        "jitter max": f"{max(item['jitter'] for item in locked):.3f}",
+        "offset max": f"{max(abs(item['offset']) for item in locked):.3f}",
+        "slips": f"{sum(item['slips'] for item in locked)}",
+        "first set": spread(locked, "first_set", first),
+        "set early": f"{sum(early(item) for item in locked)}",
+        "locked, clear": f"{100 * np.mean([item['clear'] for item in locked]):.1f}%",
+        "off, set": f"{100 * np.mean([item['set'] for item in slipping]):.2f}%",
+        "off, peak": f"{max(item['peak'] for item in slipping)}",
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the timing loop of every channel of long test sub-bands.")
+    parser.add_argument("--frames", type=int, default=4000)
+    for option, address, name in (("--loop", 0x11, "LOOP"), ("--target", 0x12, "AGC_TARGET"),
+                                  ("--gain", 0x13, "AGC_GAIN0"), ("--threshold", 0x14, "LOCK_THR")):
+        parser.add_argument(option, type=lambda text: int(text, 0), default=chn.REGISTER_RESET[address],
+                            help=f"{name} value (default: its reset value)")
+    parser.add_argument("--step-error", type=float, default=0.02, help="relative step error of the slipping runs")
+    parser.add_argument("--seed", type=int, default=40)
+    arguments = parser.parse_args()
+
+    taps, coef = chn.read_coefficients()
+    registers = {0x11: arguments.loop, 0x12: arguments.target, 0x13: arguments.gain, 0x14: arguments.threshold}
+    print(f"LOOP 0x{arguments.loop:04x}, AGC_TARGET 0x{arguments.target:04x}, AGC_GAIN0 0x{arguments.gain:04x}, "
+          f"LOCK_THR 0x{arguments.threshold:04x}, {arguments.frames} frames, slipping runs at "
+          f"{100 * arguments.step_error:g}% step error")
+    print("frames count from the first live frame (median/largest), jitter and offset are in symbols")
+
+    rows = [study(raster, loading, arguments, registers, coef, taps) for raster in (8, 6) for loading in LOADINGS]
+    for key in rows[0]:
+        print(f"{key:15s}" + "".join(f"{row[key]:>20s}" for row in rows))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
