@@ -53,10 +53,10 @@ module cfg_regs
   localparam logic [7:0]  ADDR_GAIN_LAST   = 8'h28;
 
   // Reset values
-  localparam logic [13:0] LOOP_RESET       = 14'h1a8c;
+  localparam logic [13:0] LOOP_RESET       = 14'h1a04;
   localparam logic [9:0]  AGC_TARGET_RESET = 10'h100;
   localparam logic [11:0] AGC_GAIN0_RESET  = 12'h400;
-  localparam logic [15:0] LOCK_THR_RESET   = 16'h0100;
+  localparam logic [15:0] LOCK_THR_RESET   = 16'h000a;
 
   // ==========================================================================
   // Address decode

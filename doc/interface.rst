@@ -1,0 +1,186 @@
+..
+   ============================================================================
+   interface.rst: ports, registers and ordering rules
+   ============================================================================
+
+###############################
+Bonnethead-CHN Interface
+###############################
+
+1 Ports
+=======
+
+Every port is registered inside the block with no logic between the pin and
+its flop, except the clocks, the resets and the scan ports. The ports are
+listed below by edge.
+
+.. list-table:: Ports
+   :header-rows: 1
+   :widths: 22 8 8 14 48
+
+   * - Port
+     - Dir
+     - Edge
+     - Clock
+     - Function
+   * - ``bus_in[99:0]``
+     - in
+     - west
+     - ``clk``
+     - Row bus from the west neighbour, four lanes
+   * - ``bus_out[99:0]``
+     - out
+     - east
+     - ``clk``
+     - Row bus to the east neighbour, ``bus_in`` two cycles later
+   * - ``ring_in_valid``
+     - in
+     - west
+     - ``ring_clk``
+     - Ring word valid
+   * - ``ring_in_data[15:0]``
+     - in
+     - west
+     - ``ring_clk``
+     - Ring word
+   * - ``ring_out_valid``
+     - out
+     - east
+     - ``ring_clk``
+     - Ring word valid, two ``ring_clk`` cycles after the input
+   * - ``ring_out_data[15:0]``
+     - out
+     - east
+     - ``ring_clk``
+     - Ring word
+   * - ``out_valid``
+     - out
+     - north
+     - ``clk``
+     - One channel sample this cycle
+   * - ``out_strobe``
+     - out
+     - north
+     - ``clk``
+     - The sample is on time (symbol centre), not a midpoint
+   * - ``out_chan[4:0]``
+     - out
+     - north
+     - ``clk``
+     - Channel number of the slot
+   * - ``out_i[9:0]``, ``out_q[9:0]``
+     - out
+     - north
+     - ``clk``
+     - Channel sample, two's complement
+   * - ``clk``
+     - in
+     - south
+     - --
+     - Core clock, 889 ps
+   * - ``ring_clk``
+     - in
+     - south
+     - --
+     - Ring clock, 10 ns, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - south
+     - async
+     - Core reset, active low
+   * - ``ring_rst_n``
+     - in
+     - south
+     - async
+     - Ring reset, active low
+   * - ``scan_en``
+     - in
+     - south
+     - --
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in[8:0]``, ``scan_out[8:0]``
+     - in, out
+     - south
+     - ``clk``, ``ring_clk``
+     - Scan chains 0 to 7 on ``clk``, chain 8 on ``ring_clk``
+
+1.1 Lane format
+---------------
+
+Lane ``l`` (0 to 3) of the row bus has its valid bit at ``bus[25 l + 24]``,
+I at ``bus[25 l + 23 : 25 l + 12]`` and Q at ``bus[25 l + 11 : 25 l]``. The
+instance takes the lane that its ``LANE`` register selects. The front end
+must deliver at most ``ceil(W/2) + 15`` samples on a lane in any ``W``
+consecutive cycles (block specification, section 5.3).
+
+1.2 North bus
+-------------
+
+While ``out_valid`` is low, ``out_strobe``, ``out_chan``, ``out_i`` and
+``out_q`` are zero. The outputs of one frame appear in slot order, at most one
+a cycle.
+
+2 Registers
+===========
+
+The register map, packet format and reset values are given in the block
+specification, section 7. Every register is 16 bits. Reads of a shadow
+register return the value last written, not the active value, and bits
+outside its fields read as 0. ``COMMIT`` reads back bit 0 of the last
+``COMMIT`` write. Writes to read-only or unmapped addresses are ignored and
+returned with op 2, unless a commit is pending, in which case every write is
+refused with op 3.
+
+The first commit takes 3 to 4 ``clk`` cycles from the synchronized request to
+the copy when no frame has left the FFT since the core reset, and otherwise
+waits for the next frame boundary. Status is renewed at least every six
+``ring_clk`` cycles, except in the first 63 ``clk`` cycles after a core
+reset, when the core holds its first snapshot back.
+
+3 Requests on One Resource
+==========================
+
+The table below gives the outcome wherever two requests can meet on one
+address or resource.
+
+.. list-table:: Ordering rules
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Requests
+     - Outcome
+   * - History read and write, one word, one cycle
+     - Never happens. Sample ``j`` of frame ``f + 1`` is written only after
+       branch ``63 - j`` of frame ``f`` was read, and a frame's read starts
+       only after its 32 samples are written. An assertion in the RTL checks
+       it in every simulation.
+   * - FFT delay line, read and write ports
+     - The read address leads the write address by three words, so the ports
+       never address one word in a cycle.
+   * - Two slots on one bin
+     - Both capture the same value in the same cycle and both produce
+       outputs, in slot order. There is no arbitration.
+   * - Shadow write while a commit is pending
+     - Refused. The packet returns with op 3 (busy) and the register keeps
+       its value. A commit is pending from the ``COMMIT`` write until the
+       core's acknowledgement has fallen again.
+   * - ``COMMIT`` while a commit is pending
+     - Refused with op 3, like any other write.
+   * - Read while a commit is pending
+     - Executed. Reads are never refused.
+   * - Commit against a core reset
+     - The reset clears the acknowledgement. A request that is still high when
+       the core leaves reset is applied at once, in the first cycle after the
+       reset, since no frame has left the FFT yet. This includes a commit
+       acknowledged just before the reset whose request the ring had not yet
+       dropped, which is applied a second time with the same values.
+   * - Commit against a ring reset
+     - The ring reset drops the request at its first ``ring_clk`` edge and
+       clears the shadow registers one edge later, once the request is low.
+       A commit in flight is either applied whole with the values written
+       before the reset or not at all. This relies on the ring period being
+       longer than the core's synchronizer delay.
+   * - Commit against a frame boundary
+     - The settings copied at the boundary that ends frame ``g`` first govern
+       frame ``g + 1``. Frame ``g`` is captured and swept entirely with the
+       settings before the commit.

@@ -1,0 +1,1517 @@
+// ============================================================================
+// chn_tb.sv: self-checking top-level testbench
+// ============================================================================
+
+module chn_tb;
+
+  import chn_pkg::*;
+  import chn_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // --------------------------------------------------------------------------
+  // Design under test
+  // --------------------------------------------------------------------------
+
+  logic                   clk            = 1'b0;
+  logic                   ring_clk       = 1'b0;
+  logic                   rst_n          = 1'b0;
+  logic                   ring_rst_n     = 1'b0;
+  logic [99:0]            bus_in         = '0;
+  logic [99:0]            bus_out;
+  logic                   ring_in_valid  = 1'b0;
+  logic [15:0]            ring_in_data   = '0;
+  logic                   ring_out_valid;
+  logic [15:0]            ring_out_data;
+  logic                   out_valid;
+  logic                   out_strobe;
+  logic [4:0]             out_chan;
+  logic [9:0]             out_i;
+  logic [9:0]             out_q;
+  logic                   scan_en        = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in        = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  chn dut (
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .bus_in         (bus_in),
+    .bus_out        (bus_out),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .out_valid      (out_valid),
+    .out_strobe     (out_strobe),
+    .out_chan       (out_chan),
+    .out_i          (out_i),
+    .out_q          (out_q),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam real RING_OFFSET_NS = 2.718;
+
+  real    period_ns = 0.889;
+  longint cycle     = 0;
+
+  // Split the period into whole picoseconds so that the mean period is exact.
+  initial begin : core_clock
+    real high_ns;
+    real low_ns;
+
+    #(0.5);
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    low_ns  = period_ns - high_ns;
+    forever begin
+      clk = 1'b1;
+      #(high_ns);
+      clk = 1'b0;
+      #(low_ns);
+    end
+  end
+
+  initial begin : ring_clock
+    #(RING_OFFSET_NS);
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = 1'b0;
+      #(RING_PERIOD_NS / 2.0);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Failures and watchdog
+  // --------------------------------------------------------------------------
+
+  localparam int ERROR_LIMIT = 20;
+
+  int  error_count       = 0;
+  real watchdog_limit_ns = 100000.0;
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("BENCH FAIL: %s (%0.3f ns, cycle %0d)", message, $realtime, cycle);
+    if (error_count >= ERROR_LIMIT) begin
+      $display("BENCH FAIL: stopped after %0d errors", error_count);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("bench: %s", message);
+  endfunction
+
+  always @(posedge ring_clk) begin
+    if ($realtime > watchdog_limit_ns) begin
+      $display("BENCH FAIL: watchdog expired at %0.1f ns", $realtime);
+      $finish;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Case files
+  // --------------------------------------------------------------------------
+
+  localparam int INPUT_SIZE  = 131072;
+  localparam int EXPECT_SIZE = 32768;
+  localparam int CONFIG_SIZE = 256;
+
+  logic [48:0] file_mem    [INPUT_SIZE];
+  logic [23:0] input_mem   [INPUT_SIZE];
+  logic [47:0] expect_mem  [EXPECT_SIZE];
+  logic [47:0] other_mem   [EXPECT_SIZE];
+  logic [23:0] config_mem  [CONFIG_SIZE];
+  logic [23:0] config2_mem [CONFIG_SIZE];
+
+  int         input_count   = 0;
+  int         expect_count  = 0;
+  int         other_count   = 0;
+  int         config_count  = 0;
+  int         config2_count = 0;
+  logic [7:0] status_expect = '0;
+  int         range_first   = 0;
+  int         range_last    = 0;
+  string      case_dir      = "";
+
+  // Every word of file_mem carries a bit above the widest item, which
+  // $readmemh clears on each line it loads. The line count then holds even
+  // where an item is all ones. Files with an end line drop it from the count.
+  function automatic int load_lines(string path, int width, bit end_line, int size);
+    int          count;
+    logic [47:0] ones;
+
+    foreach (file_mem[index])
+      file_mem[index] = {1'b1, 48'h0};
+    $readmemh(path, file_mem);
+
+    count = 0;
+    while (count < INPUT_SIZE && !file_mem[count][48])
+      count++;
+    ones = (48'h1 << width) - 48'h1;
+    if (count == 0 || count > size + (end_line ? 1 : 0)) begin
+      fail($sformatf("%s is missing or longer than %0d lines", path, size));
+      return 0;
+    end
+    if (end_line && file_mem[count - 1][47:0] != ones) begin
+      fail($sformatf("%s has no end line", path));
+      return 0;
+    end
+    return end_line ? count - 1 : count;
+  endfunction
+
+  function automatic int load_config(string path, bit second);
+    int count;
+    count = load_lines(path, 24, 1'b1, CONFIG_SIZE);
+    for (int index = 0; index < count; index++) begin
+      if (second)
+        config2_mem[index] = file_mem[index][23:0];
+      else
+        config_mem[index] = file_mem[index][23:0];
+    end
+    if (count == 0 || file_mem[count - 1][23:16] != REG_COMMIT)
+      fail($sformatf("%s does not end with a commit", path));
+    return count;
+  endfunction
+
+  function automatic int load_expect(string path, bit other);
+    int count;
+    count = load_lines(path, 48, 1'b1, EXPECT_SIZE);
+    for (int index = 0; index < count; index++) begin
+      if (other)
+        other_mem[index] = file_mem[index][47:0];
+      else
+        expect_mem[index] = file_mem[index][47:0];
+    end
+    return count;
+  endfunction
+
+  task automatic load_case(string name, bit with_status);
+    case_dir     = {"tests/cases/", name, "/"};
+    config_count = load_config({case_dir, "config.hex"}, 1'b0);
+    expect_count = load_expect({case_dir, "expect.hex"}, 1'b0);
+
+    input_count = load_lines({case_dir, "input.hex"}, 24, 1'b1, INPUT_SIZE);
+    for (int index = 0; index < input_count; index++)
+      input_mem[index] = file_mem[index][23:0];
+
+    // status.hex holds one value, which may be all ones.
+    if (with_status && load_lines({case_dir, "status.hex"}, 8, 1'b0, 2) > 0)
+      status_expect = file_mem[0][7:0];
+
+    note($sformatf("case %s: %0d register writes, %0d samples (%0d frames), %0d outputs",
+                   name, config_count, input_count, input_count / 32, expect_count));
+  endtask
+
+  task automatic load_commit_files();
+    config2_count = load_config({case_dir, "config2.hex"}, 1'b1);
+    if (load_lines({case_dir, "range.hex"}, 16, 1'b0, 3) < 2)
+      fail("range.hex needs a first and a last boundary");
+    range_first = int'(file_mem[0][15:0]);
+    range_last  = int'(file_mem[1][15:0]);
+    if (range_last < range_first || range_last > 999)
+      fail($sformatf("range.hex holds %0d to %0d", range_first, range_last));
+    note($sformatf("commit candidates: boundaries ending frames %0d to %0d", range_first, range_last));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Row bus stimulus
+  // --------------------------------------------------------------------------
+
+  localparam int FEED_FULL    = 0;
+  localparam int FEED_RASTER6 = 1;
+  localparam int FEED_BURST   = 2;
+
+  bit          core_reset_req = 1'b1;
+  int          core_high     = 0;
+  bit          feed_enable   = 1'b0;
+  int          feed_pattern  = FEED_FULL;
+  int          feed_index    = 0;
+  int          feed_end      = 0;
+  bit          feed_phase    = 1'b0;
+  real         feed_credit   = 0.0;
+  logic [3:0]  sample_lanes  = 4'b0001;
+  bit          lane_garbage  = 1'b1;
+  longint      feed_first    = 0;
+  longint      feed_last     = 0;
+  longint      feed_total    = 0;
+
+  // All core-side inputs change on the falling edge, so the rising edge sees
+  // them settled and the reset synchronizer count is exact.
+  always @(negedge clk) begin : core_drive
+    logic [99:0] word;
+    bit          accept;
+    bit          present;
+
+    rst_n     = !core_reset_req;
+    core_high = rst_n ? ((core_high < 2) ? core_high + 1 : 2) : 0;
+    accept    = (core_high == 2);
+
+    for (int lane = 0; lane < 4; lane++)
+      word[25 * lane +: 25] = {1'($urandom), 24'($urandom)};
+
+    present = 1'b0;
+    if (accept && feed_enable && feed_index < feed_end) begin
+      case (feed_pattern)
+        FEED_FULL: begin
+          present    = !feed_phase;
+          feed_phase = !feed_phase;
+        end
+        FEED_RASTER6: begin
+          // The credit cap of three samples keeps every window far inside
+          // the burst allowance.
+          feed_credit += 0.384 * period_ns;
+          if (feed_credit > 3.0)
+            feed_credit = 3.0;
+          present = feed_credit >= 1.0 && ($urandom % 4 != 0);
+          if (present)
+            feed_credit -= 1.0;
+        end
+        default:
+          present = 1'b1;
+      endcase
+    end
+
+    for (int lane = 0; lane < 4; lane++) begin
+      if (sample_lanes[lane]) begin
+        if (!accept)
+          word[25 * lane + 24] = lane_garbage;
+        else if (present)
+          word[25 * lane +: 25] = {1'b1, input_mem[feed_index]};
+        else
+          word[25 * lane + 24] = 1'b0;
+      end
+    end
+
+    if (present) begin
+      if (feed_total == 0)
+        feed_first = cycle + 1;
+      feed_last = cycle + 1;
+      feed_total++;
+      feed_index++;
+    end
+
+    bus_in = word;
+  end
+
+  task automatic feed_start(int pattern, int last);
+    feed_pattern = pattern;
+    feed_end     = last;
+    feed_phase   = 1'b0;
+    feed_credit  = 0.0;
+    feed_enable  = 1'b1;
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_frames_fed(int frames);
+    while (feed_index < 32 * frames && feed_index < feed_end)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_feed_done();
+    while (feed_index < feed_end)
+      @(posedge clk);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Row bus and north output checks
+  // --------------------------------------------------------------------------
+
+  localparam int NORTH_STREAM = 0;
+  localparam int NORTH_RECORD = 1;
+  localparam int NORTH_IGNORE = 2;
+
+  logic [99:0] bus_seen [2];
+  int          core_low_edges = 0;
+  bit          core_low_last  = 1'b0;
+  bit          north_armed    = 1'b0;
+  bit          zero_armed     = 1'b0;
+  int          north_mode     = NORTH_STREAM;
+  int          stream_index   = 0;
+  int          sweep_frame    = -1;
+  longint      sweep_base     = 0;
+  int          output_total   = 0;
+
+  logic [25:0] record_mem   [EXPECT_SIZE];
+  longint      record_cycle [EXPECT_SIZE];
+  int          record_count = 0;
+  int          track_index  = 0;
+  bit          track_ok     = 1'b1;
+  int          track_frame  = -1;
+
+  function automatic string output_text(logic [25:0] word);
+    return $sformatf("chan %0d strobe %0d i %0d q %0d", word[25:21], word[20],
+                     $signed(word[19:10]), $signed(word[9:0]));
+  endfunction
+
+  // Sweep timing, slot s at s cycles after slot 0
+  function automatic void sweep_check(int frame, int slot, longint at);
+    if (frame == sweep_frame) begin
+      if (at - slot != sweep_base)
+        fail($sformatf("frame %0d slot %0d left %0d cycles off its sweep", frame, slot,
+                       at - slot - sweep_base));
+    end else begin
+      sweep_frame = frame;
+      sweep_base  = at - slot;
+    end
+  endfunction
+
+  function automatic void north_output(logic [25:0] word, longint at);
+    logic [47:0] entry;
+
+    output_total++;
+    case (north_mode)
+      NORTH_STREAM: begin
+        if (stream_index >= expect_count) begin
+          fail($sformatf("output %0d beyond the %0d expected: %s", stream_index, expect_count,
+                         output_text(word)));
+        end else begin
+          entry = expect_mem[stream_index];
+          if (word != expect_output(entry))
+            fail($sformatf("output %0d (frame %0d slot %0d): got %s, expected %s", stream_index,
+                           expect_frame(entry), expect_slot(entry), output_text(word),
+                           output_text(expect_output(entry))));
+          sweep_check(int'(expect_frame(entry)), int'(expect_slot(entry)), at);
+        end
+        stream_index++;
+      end
+      NORTH_RECORD: begin
+        if (record_count >= EXPECT_SIZE) begin
+          fail("output record is full");
+        end else begin
+          record_mem[record_count]   = word;
+          record_cycle[record_count] = at;
+          record_count++;
+        end
+        if (track_ok && track_index < expect_count && word == expect_output(expect_mem[track_index])) begin
+          track_frame = int'(expect_frame(expect_mem[track_index]));
+          track_index++;
+        end else begin
+          track_ok = 1'b0;
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  always @(posedge clk) begin : core_check
+    cycle++;
+
+    // Bus crossing, two cycles exactly
+    if (cycle > 2 && bus_out !== bus_seen[1])
+      fail($sformatf("bus_out %h differs from bus_in two cycles earlier %h", bus_out, bus_seen[1]));
+    bus_seen[1] = bus_seen[0];
+    bus_seen[0] = bus_in;
+
+    // North outputs
+    if (north_armed) begin
+      if (core_low_last && out_valid)
+        fail("out_valid high during core reset");
+      if (out_valid === 1'b1)
+        north_output({out_chan, out_strobe, out_i, out_q}, cycle);
+      else if (out_valid !== 1'b0)
+        fail("out_valid is unknown");
+      else if (zero_armed && {out_strobe, out_chan, out_i, out_q} !== '0)
+        fail($sformatf("north outputs not zero while out_valid is low: %s",
+                       output_text({out_chan, out_strobe, out_i, out_q})));
+    end
+
+    core_low_last  = !rst_n;
+    core_low_edges = rst_n ? core_low_edges : core_low_edges + 1;
+    north_armed    = north_armed || core_low_edges >= 4;
+    zero_armed     = zero_armed || core_low_edges >= 8;
+  end
+
+  function automatic void stream_restart();
+    stream_index = 0;
+    sweep_frame  = -1;
+    record_count = 0;
+    track_index  = 0;
+    track_ok     = 1'b1;
+    track_frame  = -1;
+  endfunction
+
+  // Outputs of frames up to three before the last whole input frame must be out.
+  function automatic int outputs_due(int frames_fed, bit from_other);
+    int due;
+    int count;
+    logic [47:0] entry;
+
+    due   = 0;
+    count = from_other ? other_count : expect_count;
+    for (int index = 0; index < count; index++) begin
+      entry = from_other ? other_mem[index] : expect_mem[index];
+      if (int'(expect_frame(entry)) <= frames_fed - 1 - 3)
+        due = index + 1;
+    end
+    return due;
+  endfunction
+
+  function automatic void stream_count_check();
+    int due;
+    due = outputs_due(feed_index / 32, 1'b0);
+    if (stream_index < due)
+      fail($sformatf("%0d outputs arrived, %0d were due after %0d frames", stream_index, due,
+                     feed_index / 32));
+    else
+      note($sformatf("%0d outputs checked, %0d were due after %0d frames", stream_index, due,
+                     feed_index / 32));
+  endfunction
+
+  // Recorded outputs against a list
+  function automatic bit record_matches(bit from_other);
+    int          due;
+    int          count;
+    int          frame;
+    longint      base;
+    logic [47:0] entry;
+
+    count = from_other ? other_count : expect_count;
+    due   = outputs_due(feed_index / 32, from_other);
+    if (record_count < due || record_count > count)
+      return 1'b0;
+    for (int index = 0; index < record_count; index++) begin
+      entry = from_other ? other_mem[index] : expect_mem[index];
+      if (record_mem[index] != expect_output(entry))
+        return 1'b0;
+    end
+
+    frame = -1;
+    base  = 0;
+    for (int index = 0; index < record_count; index++) begin
+      entry = from_other ? other_mem[index] : expect_mem[index];
+      if (int'(expect_frame(entry)) != frame) begin
+        frame = int'(expect_frame(entry));
+        base  = record_cycle[index] - longint'(expect_slot(entry));
+      end else if (record_cycle[index] - longint'(expect_slot(entry)) != base) begin
+        fail($sformatf("frame %0d slot %0d left off its sweep", frame, expect_slot(entry)));
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // The outputs must equal the expectation of one boundary in the range, or
+  // with_old that of the old settings, since a ring reset may drop the commit.
+  task automatic check_candidates(bit with_old);
+    int    match_count;
+    string names;
+
+    match_count = 0;
+    names       = "";
+    if (with_old && record_matches(1'b0)) begin
+      match_count++;
+      names = " old settings";
+    end
+    for (int frame = range_first; frame <= range_last; frame++) begin
+      other_count = load_expect($sformatf("%sexpect_g%03d.hex", case_dir, frame), 1'b1);
+      if (record_matches(1'b1)) begin
+        match_count++;
+        names = {names, $sformatf(" boundary %0d", frame)};
+      end
+    end
+    if (match_count == 0)
+      fail($sformatf("%0d outputs after %0d frames match no allowed outcome", record_count,
+                     feed_index / 32));
+    else
+      note($sformatf("%0d outputs match:%s", record_count, names));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register ring stimulus
+  // --------------------------------------------------------------------------
+
+  localparam int RESPONSE_SIZE = 4096;
+
+  bit          ring_reset_req = 1'b1;
+  int          ring_high      = 0;
+  logic [15:0] ring_words [$];
+  int          ring_gaps  [$];
+  int          ring_posted    = 0;
+
+  always @(negedge ring_clk) begin : ring_drive
+    bit accept;
+
+    ring_rst_n = !ring_reset_req;
+    ring_high  = ring_rst_n ? ((ring_high < 2) ? ring_high + 1 : 2) : 0;
+    accept     = (ring_high == 2);
+
+    ring_in_data  = 16'($urandom);
+    ring_in_valid = 1'b0;
+    if (!accept) begin
+      ring_in_valid = 1'b1;
+    end else if (ring_words.size() > 0) begin
+      if (ring_gaps[0] > 0) begin
+        ring_gaps[0]--;
+      end else begin
+        ring_in_valid = 1'b1;
+        ring_in_data  = ring_words.pop_front();
+        void'(ring_gaps.pop_front());
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Register ring checks
+  // --------------------------------------------------------------------------
+
+  // Ring model
+  bit          ring_stage_valid  [2];
+  bit          ring_stage_header [2];
+  logic [15:0] ring_stage_word   [2];
+  bit          ring_low_last    = 1'b1;
+  int          ring_low_edges   = 0;
+  bit          ring_armed       = 1'b0;
+  int          ring_in_high     = 0;
+  bit          ring_next_data   = 1'b0;
+
+  logic [15:0] shadow_model [SHADOW_COUNT];
+  bit          commit_pending = 1'b0;
+  bit          commit_bit     = 1'b0;
+
+  logic [15:0] packet_in_header  = '0;
+  logic [15:0] packet_out_header = '0;
+  bit          packet_open       = 1'b0;
+
+  logic [15:0] response_header [RESPONSE_SIZE];
+  logic [15:0] response_data   [RESPONSE_SIZE];
+  int          response_count = 0;
+
+  function automatic void shadow_clear();
+    for (int address = 0; address < SHADOW_COUNT; address++)
+      shadow_model[address] = shadow_reset(8'(address));
+  endfunction
+
+  function automatic string packet_text(logic [15:0] head, logic [15:0] data);
+    return $sformatf("op %0d hop %0d address %02h data %04h", header_op(head), header_hop(head),
+                     header_address(head), data);
+  endfunction
+
+  function automatic bit executed(logic [15:0] head);
+    return header_op(head) <= OP_WRITE && header_hop(head) == 0;
+  endfunction
+
+  function automatic void ring_header_out(logic [15:0] head, logic [15:0] seen);
+    logic [15:0] want;
+
+    want = head;
+    if (executed(head))
+      want = header(OP_DONE, 6'd0, header_address(head));
+    else if (header_op(head) <= OP_WRITE)
+      want = header(header_op(head), header_hop(head) - 6'd1, header_address(head));
+
+    // An executed write is refused only while a commit is open.
+    if (executed(head) && header_op(head) == OP_WRITE && commit_pending
+        && seen == header(OP_BUSY, 6'd0, header_address(head)))
+      want = seen;
+    if (seen != want)
+      fail($sformatf("ring header %s left as %s, expected %s", packet_text(head, 16'h0),
+                     packet_text(seen, 16'h0), packet_text(want, 16'h0)));
+
+    packet_in_header  = head;
+    packet_out_header = seen;
+    packet_open       = 1'b1;
+  endfunction
+
+  function automatic void ring_data_out(logic [15:0] data, logic [15:0] seen);
+    logic [7:0]  address;
+    bit          read_back;
+
+    address   = header_address(packet_in_header);
+    read_back = executed(packet_in_header) && header_op(packet_in_header) == OP_READ;
+
+    if (!packet_open) begin
+      fail("ring data word with no header");
+      return;
+    end
+    packet_open = 1'b0;
+
+    if (read_back) begin
+      if (!is_mapped(address) && seen != 16'h0)
+        fail($sformatf("read of unmapped address %02h returned %04h", address, seen));
+      if (is_shadow(address) && seen != (shadow_model[address] & field_mask(address)))
+        fail($sformatf("read of register %02h returned %04h, expected %04h", address, seen,
+                       shadow_model[address] & field_mask(address)));
+      if (address == REG_COMMIT && seen != {15'h0, commit_bit})
+        fail($sformatf("read of COMMIT returned %04h, expected %04h", seen, {15'h0, commit_bit}));
+    end else if (seen != data) begin
+      fail($sformatf("ring data of %s left as %04h", packet_text(packet_in_header, data), seen));
+    end
+
+    if (executed(packet_in_header) && header_op(packet_in_header) == OP_WRITE
+        && header_op(packet_out_header) == OP_DONE) begin
+      commit_pending = 1'b0;
+      if (is_shadow(address))
+        shadow_model[address] = data;
+      if (address == REG_COMMIT) begin
+        commit_pending = 1'b1;
+        commit_bit     = data[0];
+      end
+    end
+
+    response_header[response_count % RESPONSE_SIZE] = packet_out_header;
+    response_data[response_count % RESPONSE_SIZE]   = seen;
+    response_count++;
+  endfunction
+
+  always @(posedge ring_clk) begin : ring_check
+    bit accepted;
+
+    // Output of the word accepted two edges ago, unless a reset came between
+    if (ring_armed) begin
+      if (ring_low_last && ring_out_valid)
+        fail("ring_out_valid high during ring reset");
+      if (ring_out_valid !== 1'b0 && ring_out_valid !== 1'b1)
+        fail("ring_out_valid is unknown");
+      if (!ring_low_last) begin
+        if (ring_stage_valid[1] && !ring_out_valid)
+          fail($sformatf("ring word %04h did not leave two cycles after it entered", ring_stage_word[1]));
+        if (!ring_stage_valid[1] && ring_out_valid)
+          fail($sformatf("ring word %04h left with no word entering two cycles before", ring_out_data));
+        if (ring_stage_valid[1] && ring_out_valid) begin
+          if (ring_stage_header[1])
+            ring_header_out(ring_stage_word[1], ring_out_data);
+          else
+            ring_data_out(ring_stage_word[1], ring_out_data);
+        end
+      end
+    end
+
+    // Ring reset
+    if (!ring_rst_n) begin
+      ring_stage_valid[0] = 1'b0;
+      ring_next_data      = 1'b0;
+      packet_open         = 1'b0;
+      commit_bit          = 1'b0;
+      shadow_clear();
+    end
+
+    ring_in_high = ring_rst_n ? ((ring_in_high < 2) ? ring_in_high + 1 : 2) : 0;
+    accepted     = ring_in_valid && ring_in_high == 2;
+
+    ring_stage_valid[1]  = ring_stage_valid[0];
+    ring_stage_header[1] = ring_stage_header[0];
+    ring_stage_word[1]   = ring_stage_word[0];
+    ring_stage_valid[0]  = accepted;
+    ring_stage_header[0] = !ring_next_data;
+    ring_stage_word[0]   = ring_in_data;
+    if (accepted)
+      ring_next_data = !ring_next_data;
+
+    ring_low_last  = !ring_rst_n;
+    ring_low_edges = ring_rst_n ? ring_low_edges : ring_low_edges + 1;
+    ring_armed     = ring_armed || ring_low_edges >= 2;
+  end
+
+  // --------------------------------------------------------------------------
+  // Register ring transactions
+  // --------------------------------------------------------------------------
+
+  task automatic ring_post(logic [15:0] head, logic [15:0] data, int head_gap, int data_gap,
+                           output int id);
+    id = ring_posted;
+    ring_posted++;
+    ring_words.push_back(head);
+    ring_gaps.push_back(head_gap);
+    ring_words.push_back(data);
+    ring_gaps.push_back(data_gap);
+  endtask
+
+  task automatic ring_wait(int id);
+    int waited;
+    int limit;
+    waited = 0;
+    limit  = 64 + 4 * ring_words.size();
+    while (response_count <= id) begin
+      @(posedge ring_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("ring packet %0d never returned", id));
+        response_count = id + 1;
+      end
+    end
+  endtask
+
+  task automatic ring_idle();
+    if (ring_posted > 0)
+      ring_wait(ring_posted - 1);
+  endtask
+
+  task automatic ring_xfer(logic [15:0] head, logic [15:0] data, output logic [15:0] head_back,
+                           output logic [15:0] data_back);
+    int id;
+    ring_post(head, data, 0, 0, id);
+    ring_wait(id);
+    head_back = response_header[id % RESPONSE_SIZE];
+    data_back = response_data[id % RESPONSE_SIZE];
+  endtask
+
+  task automatic ring_read(logic [7:0] address, output logic [15:0] value);
+    logic [15:0] head_back;
+    ring_xfer(header(OP_READ, 6'd0, address), 16'($urandom), head_back, value);
+  endtask
+
+  task automatic ring_write(logic [7:0] address, logic [15:0] value, output logic [1:0] op_back);
+    logic [15:0] head_back;
+    logic [15:0] data_back;
+    ring_xfer(header(OP_WRITE, 6'd0, address), value, head_back, data_back);
+    op_back = header_op(head_back);
+  endtask
+
+  task automatic ring_expect_write(logic [7:0] address, logic [15:0] value, logic [1:0] op_wanted,
+                                   string why);
+    logic [1:0] op_back;
+    ring_write(address, value, op_back);
+    if (op_back != op_wanted)
+      fail($sformatf("write of %04h to %02h returned op %0d, expected %0d (%s)", value, address,
+                     op_back, op_wanted, why));
+  endtask
+
+  // Read every shadow register
+  task automatic read_shadow_all();
+    int id;
+    for (int address = 0; address < SHADOW_COUNT; address++)
+      ring_post(header(OP_READ, 6'd0, 8'(address)), 16'($urandom), 0, 0, id);
+    ring_idle();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  logic [1:0] active_lane = 2'd0;
+  logic [1:0] commit_lane = 2'd0;
+  bit         commit_open = 1'b0;
+  bit         lane_doubt  = 1'b0;
+  logic [1:0] doubt_lane  = 2'd0;
+
+  // Until a commit is seen to complete, the sample goes on both lanes it may take.
+  function automatic void lanes_update();
+    sample_lanes = 4'b0001 << active_lane;
+    if (commit_open)
+      sample_lanes |= 4'b0001 << commit_lane;
+    if (lane_doubt)
+      sample_lanes |= 4'b0001 << doubt_lane;
+  endfunction
+
+  task automatic power_on();
+    core_reset_req = 1'b1;
+    ring_reset_req = 1'b1;
+    #(30.0);
+    @(posedge ring_clk);
+    ring_reset_req = 1'b0;
+    @(posedge clk);
+    core_reset_req = 1'b0;
+    active_lane = 2'd0;
+    commit_open = 1'b0;
+    lanes_update();
+    repeat (3) @(posedge ring_clk);
+  endtask
+
+  // The bench restarts the case from sample 0 at the end of a core reset.
+  task automatic core_reset_begin();
+    core_reset_req = 1'b1;
+    wait_cycles(3);
+    feed_index   = 0;
+    feed_phase   = 1'b0;
+    feed_credit  = 0.0;
+    active_lane  = 2'd0;
+    lanes_update();
+    stream_restart();
+  endtask
+
+  task automatic core_reset_end();
+    @(posedge clk);
+    core_reset_req = 1'b0;
+  endtask
+
+  task automatic ring_reset_pulse(int length);
+    ring_idle();
+    @(posedge ring_clk);
+    ring_reset_req = 1'b1;
+    repeat (length) @(posedge ring_clk);
+    ring_reset_req = 1'b0;
+    response_count = ring_posted;
+  endtask
+
+  // A ring reset just after a header was taken must keep both words in.
+  task automatic ring_reset_in_packet(int length);
+    int id;
+    ring_idle();
+    ring_post(header(OP_READ, 6'd0, REG_LOOP), 16'($urandom), 0, 0, id);
+    while (ring_words.size() > 1)
+      @(posedge ring_clk);
+    ring_reset_req = 1'b1;
+    ring_words.delete();
+    ring_gaps.delete();
+    repeat (length) @(posedge ring_clk);
+    ring_reset_req = 1'b0;
+    response_count = ring_posted;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Configuration and commits
+  // --------------------------------------------------------------------------
+
+  task automatic post_writes(bit second, bit with_commit);
+    int         id;
+    int         count;
+    logic [7:0] address;
+    logic [23:0] line;
+
+    count = second ? config2_count : config_count;
+    for (int index = 0; index < count; index++) begin
+      line    = second ? config2_mem[index] : config_mem[index];
+      address = line[23:16];
+      if (address != REG_COMMIT || with_commit)
+        ring_post(header(OP_WRITE, 6'd0, address), line[15:0], 0, 0, id);
+      if (address == REG_COMMIT && with_commit) begin
+        commit_lane = shadow_lane_after(second, index);
+        commit_open = 1'b1;
+        lanes_update();
+      end
+    end
+    ring_idle();
+  endtask
+
+  // The lane that the shadow will hold once the writes up to index land
+  function automatic logic [1:0] shadow_lane_after(bit second, int last);
+    logic [1:0]  lane;
+    logic [23:0] line;
+    lane = shadow_model[REG_LANE][1:0];
+    for (int index = 0; index <= last; index++) begin
+      line = second ? config2_mem[index] : config_mem[index];
+      if (line[23:16] == REG_LANE)
+        lane = line[1:0];
+    end
+    return lane;
+  endfunction
+
+  // Shadow back to config.hex
+  task automatic restore_config();
+    logic [15:0] target [SHADOW_COUNT];
+    logic [23:0] line;
+    int          id;
+
+    for (int address = 0; address < SHADOW_COUNT; address++)
+      target[address] = shadow_reset(8'(address));
+    for (int index = 0; index < config_count; index++) begin
+      line = config_mem[index];
+      if (is_shadow(line[23:16]))
+        target[line[23:16]] = line[15:0];
+    end
+    for (int address = 0; address < SHADOW_COUNT; address++)
+      if (target[address] != shadow_model[address])
+        ring_post(header(OP_WRITE, 6'd0, 8'(address)), target[address], 0, 0, id);
+    ring_idle();
+  endtask
+
+  function automatic logic [15:0] commit_value(bit second);
+    int count;
+    count = second ? config2_count : config_count;
+    return second ? config2_mem[count - 1][15:0] : config_mem[count - 1][15:0];
+  endfunction
+
+  // Send a commit, again while the node refuses it for an earlier one. The
+  // core may copy the settings before the node's answer is back, so the
+  // sample goes on the new lane from the first attempt.
+  task automatic commit_send(logic [15:0] value);
+    logic [1:0] op_back;
+    commit_lane = shadow_model[REG_LANE][1:0];
+    commit_open = 1'b1;
+    lanes_update();
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      ring_write(REG_COMMIT, value, op_back);
+      if (op_back == OP_DONE)
+        return;
+      repeat (4) @(posedge ring_clk);
+    end
+    fail("the node refused every commit");
+  endtask
+
+  // Rewriting LANE with its own value probes the handshake, since the node
+  // refuses the write until the commit has been copied and acknowledged.
+  task automatic commit_wait(bit applied);
+    logic [1:0] op_back;
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      ring_write(REG_LANE, shadow_model[REG_LANE], op_back);
+      if (op_back == OP_DONE) begin
+        if (applied && commit_open)
+          active_lane = commit_lane;
+        commit_open = 1'b0;
+        lanes_update();
+        return;
+      end
+      repeat (2) @(posedge ring_clk);
+    end
+    fail("a commit was never applied");
+  endtask
+
+  // Before any frame has left the FFT there is no boundary to wait for, so
+  // the commit must complete within a few probes even with no input.
+  task automatic commit_wait_at_once();
+    logic [1:0] op_back;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      ring_write(REG_LANE, shadow_model[REG_LANE], op_back);
+      if (op_back == OP_DONE) begin
+        active_lane = commit_lane;
+        commit_open = 1'b0;
+        lanes_update();
+        return;
+      end
+    end
+    fail("the first commit after a reset was not applied at once");
+  endtask
+
+  task automatic read_status(output logic [15:0] value);
+    ring_read(REG_STATUS, value);
+  endtask
+
+  // Status is renewed continually, so a change shows after a few ring cycles.
+  task automatic poll_overflow(bit wanted, string why);
+    logic [15:0] value;
+    for (int attempt = 0; attempt < 60; attempt++) begin
+      read_status(value);
+      if (value[0] == wanted)
+        return;
+      repeat (4) @(posedge ring_clk);
+    end
+    fail($sformatf("STATUS overflow never read %0d (%s)", wanted, why));
+  endtask
+
+  task automatic status_check();
+    logic [15:0] value;
+    logic [15:0] gain;
+    logic [15:0] slot_config;
+
+    read_status(value);
+    if (value[15:8] != status_expect)
+      fail($sformatf("STATUS locked %02h, expected %02h", value[15:8], status_expect));
+    if (value[0])
+      fail("STATUS shows a FIFO overflow");
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      ring_read(REG_GAIN + 8'(slot), gain);
+      slot_config = shadow_model[REG_SLOT_CFG + slot];
+      if (slot_config[15] && gain[11:0] == 12'h0)
+        fail($sformatf("GAIN of enabled slot %0d reads 0", slot));
+    end
+    note($sformatf("STATUS %04h, locked %02h", value, value[15:8]));
+  endtask
+
+  task automatic overflow_clear_check();
+    logic [15:0] value;
+    read_status(value);
+    if (value[0])
+      fail("STATUS shows a FIFO overflow");
+  endtask
+
+  // Drain and count
+  task automatic stream_finish();
+    wait_feed_done();
+    wait_cycles(600);
+    stream_count_check();
+  endtask
+
+  task automatic watchdog_set(real cycles);
+    watchdog_limit_ns = $realtime + cycles * period_ns + 50000.0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Runs on one case from start to end
+  // --------------------------------------------------------------------------
+
+  task automatic run_case(string name, int pattern, bit with_status);
+    real rate;
+
+    load_case(name, with_status);
+    watchdog_set(6.0 * input_count + 20000.0);
+    power_on();
+    post_writes(1'b0, 1'b1);
+    commit_wait_at_once();
+    feed_start(pattern, input_count);
+    stream_finish();
+    if (with_status)
+      status_check();
+    else
+      overflow_clear_check();
+
+    rate = 1000.0 * feed_total / (period_ns * (feed_last - feed_first + (pattern == FEED_FULL ? 2 : 1)));
+    note($sformatf("%0d samples accepted at %0.1f MS/s", feed_total, rate));
+    if (name == "workload8") begin
+      $display("FIGURE input_msps %0.1f", rate);
+      $display("FIGURE cycles %0d", cycle);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // FIFO overflow
+  // --------------------------------------------------------------------------
+
+  // At the full rate a filled FIFO would stay full, so the input pauses
+  // after the burst until the FIFO has drained.
+  task automatic overflow_burst();
+    feed_pattern = FEED_BURST;
+    wait_cycles(160);
+    feed_enable = 1'b0;
+    wait_cycles(200);
+    feed_pattern = FEED_FULL;
+    feed_enable  = 1'b1;
+  endtask
+
+  // Thirty samples in a row right after a full-rate sample are 15 above the
+  // engine's rate, the largest burst the front end may send.
+  task automatic legal_burst();
+    int first;
+    while (!feed_phase)
+      @(posedge clk);
+    first        = feed_index;
+    feed_pattern = FEED_BURST;
+    while (feed_index < first + 30)
+      @(posedge clk);
+    feed_phase   = 1'b1;
+    feed_pattern = FEED_FULL;
+  endtask
+
+  task automatic run_overflow();
+    load_case("workload8", 1'b0);
+    watchdog_set(200000.0);
+    power_on();
+    post_writes(1'b0, 1'b1);
+    commit_wait_at_once();
+    feed_start(FEED_FULL, input_count);
+    wait_frames_fed(24);
+    overflow_clear_check();
+
+    // Largest legal burst
+    legal_burst();
+    wait_frames_fed(34);
+    overflow_clear_check();
+
+    // Burst far above the engine's rate
+    north_mode   = NORTH_IGNORE;
+    overflow_burst();
+    poll_overflow(1'b1, "after a burst");
+    repeat (30) @(posedge ring_clk);
+    poll_overflow(1'b1, "sticky");
+
+    // Clearing by commit
+    commit_send(16'h0000);
+    commit_wait(1'b1);
+    repeat (30) @(posedge ring_clk);
+    poll_overflow(1'b1, "commit with bit 0 clear");
+    commit_send(16'h0001);
+    commit_wait(1'b1);
+    poll_overflow(1'b0, "commit with bit 0 set");
+    repeat (30) @(posedge ring_clk);
+    poll_overflow(1'b0, "full rate after the clear");
+
+    // Clearing by core reset
+    overflow_burst();
+    poll_overflow(1'b1, "second burst");
+    core_reset_begin();
+    north_mode = NORTH_STREAM;
+    commit_send(commit_value(1'b0));
+    core_reset_end();
+    poll_overflow(1'b0, "core reset");
+    commit_wait(1'b1);
+    feed_end = 40 * 32;
+    stream_finish();
+    overflow_clear_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core resets in traffic
+  // --------------------------------------------------------------------------
+
+  task automatic run_core_reset();
+    load_case("workload8", 1'b0);
+    watchdog_set(200000.0);
+    power_on();
+    post_writes(1'b0, 1'b1);
+    commit_wait_at_once();
+    feed_start(FEED_FULL, input_count);
+
+    // After one commit, with the next commit sent while the core is held
+    wait_frames_fed(40);
+    stream_count_check();
+    note("core reset after one commit");
+    core_reset_begin();
+    commit_send(commit_value(1'b0));
+    core_reset_end();
+    commit_wait(1'b1);
+
+    // After two commits, at the start of a sweep
+    commit_send(commit_value(1'b0));
+    commit_wait(1'b1);
+    wait_frames_fed(40);
+    stream_count_check();
+    note("core reset after two commits, at the start of a sweep");
+    @(posedge out_valid);
+    core_reset_begin();
+    wait_cycles(4);
+    core_reset_end();
+    commit_send(commit_value(1'b0));
+    commit_wait(1'b1);
+
+    // With a commit in flight: the core is reset as the node takes the commit,
+    // so the core can only apply it after the reset ends.
+    wait_frames_fed(40);
+    stream_count_check();
+    note("core reset with a commit in flight");
+    commit_in_flight_reset();
+    commit_wait(1'b1);
+
+    feed_end = 48 * 32;
+    stream_finish();
+    overflow_clear_check();
+  endtask
+
+  task automatic commit_in_flight_reset();
+    int id;
+    ring_post(header(OP_WRITE, 6'd0, REG_COMMIT), commit_value(1'b0), 0, 0, id);
+    commit_lane = shadow_model[REG_LANE][1:0];
+    commit_open = 1'b1;
+    lanes_update();
+    while (ring_words.size() > 0)
+      @(posedge ring_clk);
+    @(posedge ring_clk);
+    core_reset_begin();
+    wait_cycles(40);
+    core_reset_end();
+    ring_wait(id);
+    if (header_op(response_header[id % RESPONSE_SIZE]) != OP_DONE)
+      fail("commit before the core reset was refused");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Ring resets in traffic
+  // --------------------------------------------------------------------------
+
+  // The first word at the second edge after the release must be taken.
+  task automatic ring_reset_check(string why, bit in_packet);
+    logic [15:0] value;
+    note($sformatf("ring reset %s", why));
+    if (in_packet)
+      ring_reset_in_packet(4);
+    else
+      ring_reset_pulse(4);
+    ring_read(REG_SLOT_CFG, value);
+    read_shadow_all();
+  endtask
+
+  task automatic run_ring_reset();
+    load_case("commit", 1'b0);
+    load_commit_files();
+    watchdog_set(12.0 * input_count + 100000.0);
+    power_on();
+    post_writes(1'b0, 1'b1);
+    commit_wait_at_once();
+    feed_start(FEED_FULL, input_count);
+
+    // After one commit, outputs running on
+    wait_frames_fed(32);
+    ring_reset_check("after one commit", 1'b0);
+    post_writes(1'b0, 1'b1);
+    commit_wait(1'b1);
+    commit_send(commit_value(1'b0));
+    commit_wait(1'b1);
+    ring_reset_check("after two commits, inside a packet", 1'b1);
+
+    // Commit in flight, case from the start
+    core_reset_begin();
+    north_mode = NORTH_RECORD;
+    feed_end   = commit_feed_end();
+    post_writes(1'b0, 1'b1);
+    core_reset_end();
+    commit_wait(1'b1);
+    post_writes(1'b1, 1'b0);
+    commit_trigger(0);
+    ring_commit_in_flight_reset();
+    stream_finish_record(1'b1);
+  endtask
+
+  task automatic ring_commit_in_flight_reset();
+    int id;
+    ring_post(header(OP_WRITE, 6'd0, REG_COMMIT), commit_value(1'b1), 0, 0, id);
+    commit_lane = shadow_model[REG_LANE][1:0];
+    ring_wait(id);
+    if (header_op(response_header[id % RESPONSE_SIZE]) != OP_DONE)
+      fail("commit before the ring reset was refused");
+
+    // Either setting may survive, so the sample stays on both lanes.
+    lane_doubt  = 1'b1;
+    doubt_lane  = commit_lane;
+    commit_open = 1'b0;
+    lanes_update();
+    ring_reset_req = 1'b1;
+    repeat (4) @(posedge ring_clk);
+    ring_reset_req = 1'b0;
+    response_count = ring_posted;
+    note("ring reset with a commit in flight");
+    read_shadow_all();
+    commit_wait(1'b0);
+  endtask
+
+  // Candidates part a few frames after their boundary, so the feed stops
+  // 24 frames after the last one.
+  function automatic int commit_feed_end();
+    return (32 * (range_last + 24) < input_count) ? 32 * (range_last + 24) : input_count;
+  endfunction
+
+  task automatic stream_finish_record(bit with_old);
+    wait_feed_done();
+    wait_cycles(600);
+    check_candidates(with_old);
+  endtask
+
+  // Wait for the first output of the frame before the target boundary, then
+  // hold off by delay cycles. With delay 0 the commit lands in mid-frame.
+  task automatic commit_trigger(int delay);
+    int target;
+    target = range_first + (range_last - range_first) / 2;
+    while (track_frame < target - 1) begin
+      @(posedge clk);
+      if (!track_ok) begin
+        fail("outputs left the old settings before the commit");
+        return;
+      end
+      if (feed_index >= feed_end) begin
+        fail($sformatf("the case ended before frame %0d", target - 1));
+        return;
+      end
+    end
+    wait_cycles(delay);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register ring protocol and commits
+  // --------------------------------------------------------------------------
+
+  localparam logic [7:0] UNMAPPED [7] = '{8'h15, 8'h1e, 8'h29, 8'h3f, 8'h80, 8'hc0, 8'hff};
+  localparam logic [5:0] HOPS     [4] = '{6'd1, 6'd2, 6'd17, 6'd63};
+
+  task automatic run_ring();
+    logic [15:0] value;
+    logic [15:0] head_back;
+    logic [15:0] data_back;
+    logic [15:0] data;
+    logic [7:0]  hop_address;
+    logic [5:0]  hop;
+    int          id;
+
+    load_case("commit", 1'b0);
+    load_commit_files();
+    watchdog_set(12.0 * input_count + 100000.0);
+    power_on();
+
+    // Reset values, status, gains and unmapped addresses
+    read_shadow_all();
+    read_status(value);
+    if (value[0])
+      fail("STATUS shows an overflow after reset");
+    for (int slot = 0; slot < SLOTS; slot++)
+      ring_post(header(OP_READ, 6'd0, REG_GAIN + 8'(slot)), 16'($urandom), 0, 0, id);
+    for (int index = 0; index < 7; index++)
+      ring_post(header(OP_READ, 6'd0, UNMAPPED[index]), 16'($urandom), 0, 0, id);
+    ring_idle();
+
+    // Writes and read-back of every shadow register
+    for (int address = 0; address < SHADOW_COUNT; address++)
+      ring_post(header(OP_WRITE, 6'd0, 8'(address)), 16'($urandom), 0, 0, id);
+    read_shadow_all();
+    for (int address = 0; address < SHADOW_COUNT; address++)
+      ring_post(header(OP_WRITE, 6'd0, 8'(address)), ~shadow_model[address], 0, 0, id);
+    read_shadow_all();
+    ring_expect_write(8'h15, 16'hffff, OP_DONE, "unmapped address");
+    ring_read(8'h15, value);
+
+    // Packets for other instances, and packets already done or refused
+    for (int index = 0; index < 4; index++) begin
+      hop         = HOPS[index];
+      hop_address = 8'($urandom % SHADOW_COUNT);
+      ring_xfer(header(OP_WRITE, hop, hop_address), 16'($urandom), head_back, data_back);
+      ring_xfer(header(OP_READ, hop, hop_address), 16'($urandom), head_back, data_back);
+      ring_xfer(header(OP_DONE, 6'($urandom), 8'($urandom)), 16'($urandom), head_back, data_back);
+      ring_xfer(header(OP_BUSY, 6'($urandom), 8'($urandom)), 16'($urandom), head_back, data_back);
+    end
+    read_shadow_all();
+
+    // Idle cycles inside and between packets
+    ring_post(header(OP_WRITE, 6'd0, REG_LOCK_THR), 16'h1234, 3, 5, id);
+    ring_post(header(OP_READ, 6'd0, REG_LOCK_THR), 16'h0, 1, 0, id);
+    ring_post(header(OP_WRITE, 6'd2, REG_LOCK_THR), 16'h4321, 0, 7, id);
+    ring_post(header(OP_READ, 6'd0, REG_LOCK_THR), 16'h0, 2, 2, id);
+    ring_idle();
+
+    // Writes to read-only registers
+    ring_expect_write(REG_STATUS, 16'hffff, OP_DONE, "read-only register");
+    ring_expect_write(REG_GAIN + 8'd3, 16'hffff, OP_DONE, "read-only register");
+
+    // Back to the reset values, then the case's settings. No frame has left
+    // the FFT, so the commit is copied at once, but the write right behind it
+    // still meets the open handshake.
+    for (int address = 0; address < SHADOW_COUNT; address++)
+      ring_post(header(OP_WRITE, 6'd0, 8'(address)), shadow_reset(8'(address)), 0, 0, id);
+    post_writes(1'b0, 1'b0);
+    ring_post(header(OP_WRITE, 6'd0, REG_COMMIT), commit_value(1'b0), 0, 0, id);
+    commit_lane = shadow_model[REG_LANE][1:0];
+    commit_open = 1'b1;
+    lanes_update();
+    ring_post(header(OP_WRITE, 6'd0, REG_SLOT_CFG), 16'h0001 ^ shadow_model[REG_SLOT_CFG], 0, 0, id);
+    ring_wait(id);
+    if (header_op(response_header[id % RESPONSE_SIZE]) != OP_BUSY)
+      fail("write right after a commit was taken");
+    commit_wait_at_once();
+    ring_read(REG_COMMIT, value);
+    read_shadow_all();
+
+    // Traffic
+    north_mode = NORTH_RECORD;
+    stream_restart();
+    feed_start(FEED_FULL, commit_feed_end());
+
+    // With the input paused the engine stops between frames, so a commit of
+    // unchanged settings stays open until the input resumes. Writes are
+    // refused meanwhile, packets for other instances pass and reads go on.
+    wait_frames_fed(40);
+    feed_enable = 1'b0;
+    wait_cycles(300);
+    commit_send(commit_value(1'b0));
+    data = shadow_model[REG_SLOT_CFG] ^ 16'h0001;
+    ring_expect_write(REG_SLOT_CFG, data, OP_BUSY, "input paused");
+    ring_expect_write(REG_COMMIT, commit_value(1'b0), OP_BUSY, "input paused");
+    ring_expect_write(8'h15, 16'h0000, OP_BUSY, "unmapped address, input paused");
+    ring_xfer(header(OP_WRITE, 6'd1, REG_SLOT_CFG), data, head_back, data_back);
+    repeat (100) @(posedge ring_clk);
+    ring_expect_write(REG_LANE, 16'h0003 ^ shadow_model[REG_LANE], OP_BUSY, "input paused for 1 us");
+    read_shadow_all();
+    feed_enable = 1'b1;
+    commit_wait(1'b1);
+
+    // A commit landing in mid-frame; the write right after it must be refused.
+    post_writes(1'b1, 1'b0);
+    commit_trigger(0);
+    ring_post(header(OP_WRITE, 6'd0, REG_COMMIT), commit_value(1'b1), 0, 0, id);
+    commit_lane = shadow_model[REG_LANE][1:0];
+    commit_open = 1'b1;
+    lanes_update();
+    ring_post(header(OP_WRITE, 6'd0, REG_LANE), shadow_model[REG_LANE], 0, 0, id);
+    ring_wait(id);
+    if (header_op(response_header[(id - 1) % RESPONSE_SIZE]) != OP_DONE)
+      fail("mid-frame commit was refused");
+    if (header_op(response_header[id % RESPONSE_SIZE]) != OP_BUSY)
+      fail("write right after a commit was taken");
+    commit_wait(1'b1);
+    stream_finish_record(1'b0);
+
+    // A commit aimed at the sweep, from the start of the case again. Sent 22
+    // cycles after a sweep's first output, the request reaches the core about
+    // a frame after that sweep began, while the next sweep runs.
+    core_reset_begin();
+    restore_config();
+    commit_send(commit_value(1'b0));
+    core_reset_end();
+    commit_wait(1'b1);
+    post_writes(1'b1, 1'b0);
+    commit_trigger(22);
+    commit_send(commit_value(1'b1));
+    commit_wait(1'b1);
+    stream_finish_record(1'b0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets with the clock gates closed
+  // --------------------------------------------------------------------------
+
+  task automatic run_gates();
+    load_case("workload8", 1'b0);
+    watchdog_set(200000.0);
+    power_on();
+    post_writes(1'b0, 1'b1);
+    commit_wait_at_once();
+    feed_start(FEED_FULL, input_count);
+
+    // Core reset with the engine and back end idle
+    wait_frames_fed(32);
+    feed_enable = 1'b0;
+    wait_cycles(300);
+    stream_count_check();
+    note("core reset with the input paused");
+    lane_garbage = 1'b0;
+    core_reset_begin();
+    wait_cycles(6);
+    core_reset_end();
+    wait_cycles(100);
+    lane_garbage = 1'b1;
+    commit_send(commit_value(1'b0));
+    commit_wait_at_once();
+    feed_enable = 1'b1;
+
+    // Ring reset long after the last shadow write
+    wait_frames_fed(40);
+    ring_reset_check("with no shadow writes", 1'b0);
+    post_writes(1'b0, 1'b1);
+    commit_wait(1'b1);
+
+    feed_end = 72 * 32;
+    stream_finish();
+    overflow_clear_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test selection
+  // --------------------------------------------------------------------------
+
+  initial begin : main
+    string test_name;
+
+    shadow_clear();
+    bus_seen[0] = '0;
+    bus_seen[1] = '0;
+    for (int stage = 0; stage < 2; stage++) begin
+      ring_stage_valid[stage]  = 1'b0;
+      ring_stage_header[stage] = 1'b0;
+      ring_stage_word[stage]   = '0;
+    end
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.889;
+    note($sformatf("test %s, clk period %0.3f ns", test_name, period_ns));
+
+    case (test_name)
+      "workload":   run_case("workload8", FEED_FULL, 1'b1);
+      "raster6":    run_case("raster6", FEED_RASTER6, 1'b1);
+      "impulse":    run_case("impulse", FEED_FULL, 1'b0);
+      "same_bin":   run_case("same_bin", FEED_FULL, 1'b0);
+      "overflow":   run_overflow();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "ring":       run_ring();
+      "gates":      run_gates();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (output_total == 0)
+      fail("no north output was seen");
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  end
+
+endmodule
