@@ -1,0 +1,160 @@
+# =============================================================================
+# Makefile: Bonnethead-CHN build and checks
+# =============================================================================
+
+SHELL := /bin/bash
+MAKEFLAGS += --no-builtin-rules
+.SUFFIXES:
+.DELETE_ON_ERROR:
+.SECONDARY:
+.DEFAULT_GOAL := all
+
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME must name the installed flow, whose asap7 platform holds the kit)
+endif
+
+BUILD := build
+TOP   := chn
+
+RTL_FILES   := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+RESET_PORTS := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(d["reset"]["port"], *(r["port"] for r in d["more_resets"]))')
+
+include tools/tools.mk
+-include flow/layout.mk
+
+LAYOUT_DIR ?= $(BUILD)/layout
+
+.PHONY: all coef synth synth_taps eq eq_synth early check check_design signoff clean FORCE
+
+all: synth synth_taps eq early
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# A stage depends on the stamps of its inputs. A stamp is rewritten only when
+# its file's content changes, so touching a file reruns nothing.
+stamps = $(patsubst %,$(BUILD)/stamps/%.sha,$(1))
+
+$(BUILD)/stamps/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# -----------------------------------------------------------------------------
+# Coefficients
+# -----------------------------------------------------------------------------
+
+coef:
+	python3 model/prototype.py
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+SYNTH_DIR    := $(BUILD)/synth
+SDC_FILES    := constraints/func.sdc constraints/shift.sdc constraints/chn.sdc
+SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk design.json
+
+$(SYNTH_DIR)/$(TOP).v: $(call stamps,$(SYNTH_INPUTS))
+	$(call synthesize,$(TOP),$(RTL_FILES),constraints/func.sdc,$(SYNTH_DIR))
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# -----------------------------------------------------------------------------
+# Synthesis at other tap counts
+# -----------------------------------------------------------------------------
+
+# Each variant is a build copy of the RTL with TAPS set in chn_pkg and the
+# prototype designed anew for that length.
+TAPS_VARIANTS := 6 10
+
+$(BUILD)/taps%/rtl.done: $(call stamps,$(RTL_FILES) model/prototype.py model/channelizer.py)
+	rm -rf $(@D)/rtl && mkdir -p $(@D)/rtl
+	cp $(RTL_FILES) $(@D)/rtl/
+	sed -i 's/\(localparam int TAPS *= *\)[0-9]*;/\1$*;/' $(@D)/rtl/chn_pkg.sv
+	grep -q 'TAPS *= *$*;' $(@D)/rtl/chn_pkg.sv
+	python3 model/prototype.py --taps $* --output $(@D)/rtl/chn_coef_pkg.sv > $(@D)/prototype.log
+	touch $@
+
+$(BUILD)/taps%/synth/$(TOP).v: $(BUILD)/taps%/rtl.done $(call stamps,$(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk)
+	$(call synthesize,$(TOP),$(patsubst rtl/%,$(BUILD)/taps$*/rtl/%,$(RTL_FILES)),constraints/func.sdc,$(@D))
+
+synth_taps: $(foreach taps,$(TAPS_VARIANTS),$(BUILD)/taps$(taps)/synth/$(TOP).v)
+	@for folder in $(SYNTH_DIR) $(foreach taps,$(TAPS_VARIANTS),$(BUILD)/taps$(taps)/synth); do \
+	  printf '%-24s ' $$folder; grep -h '^cells\|^area' $$folder/results.txt | paste -sd' '; \
+	done
+
+# -----------------------------------------------------------------------------
+# Layout netlists
+# -----------------------------------------------------------------------------
+
+$(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
+
+$(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(LAYOUT_DIR)/$*_netlist.tcl
+	$(ROUTER) $(LAYOUT_DIR)/$*_netlist.tcl > $(LAYOUT_DIR)/$*_netlist.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/$*_netlist.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+
+# The last netlist before routing, placed and with its chains stitched, is
+# proved against the RTL. eq_synth proves the synthesized netlist alone.
+EQ_STAGE   ?= place_detail
+EQ_NETLIST := $(LAYOUT_DIR)/$(EQ_STAGE).v
+EQ_INPUTS  := $(RTL_FILES) tools/tools.mk design.json
+
+$(BUILD)/eq/equivalent: $(call stamps,$(EQ_NETLIST) $(SYNTH_DIR)/$(TOP).v $(EQ_INPUTS))
+	$(call prove_equal,$(TOP),$(RTL_FILES),$(EQ_NETLIST),$(SYNTH_DIR)/stages,$(@D))
+	touch $@
+
+$(BUILD)/eq_synth/equivalent: $(call stamps,$(SYNTH_DIR)/$(TOP).v $(EQ_INPUTS))
+	$(call prove_equal,$(TOP),$(RTL_FILES),$(SYNTH_DIR)/$(TOP).v,$(SYNTH_DIR)/stages,$(@D))
+	touch $@
+
+eq: $(BUILD)/eq/equivalent
+
+eq_synth: $(BUILD)/eq_synth/equivalent
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# Constraints and taps of the placed block in every mode and corner
+EARLY_DEF ?= $(LAYOUT_DIR)/place_detail.def
+
+early: $(EARLY_DEF)
+	signoff run signoff/$(TOP).toml --early $(EARLY_DEF)
+
+check_design:
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+
+signoff:
+	signoff run signoff/$(TOP).toml
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+# Each check runs even when an earlier one fails, and the last line counts
+# them. The flow runs through detailed placement, with the chains stitched.
+CHECKS := check_design eq early check_floorplan
+
+check:
+	@passed=0; failed=0; \
+	for target in $(CHECKS); do \
+	  if $(MAKE) --no-print-directory $$target; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "check $$target failed"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(SYNTH_DIR) $(BUILD)/taps* $(BUILD)/eq $(BUILD)/eq_synth $(BUILD)/stamps

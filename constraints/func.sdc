@@ -1,0 +1,23 @@
+# =============================================================================
+# func.sdc: functional mode constraints
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+create_clock -name clk      -period 889   [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 27 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold  10 [get_clocks {clk ring_clk}]
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+
+# Hold scan_en low so that every flop loads its functional input and every
+# clock gate follows its own enable.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] chn.sdc]

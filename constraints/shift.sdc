@@ -1,0 +1,23 @@
+# =============================================================================
+# shift.sdc: scan shift mode constraints
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+create_clock -name clk      -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 27 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold  10 [get_clocks {clk ring_clk}]
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+
+# Hold scan_en high so that every flop loads its scan input and every clock
+# gate stays open while the chains shift.
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] chn.sdc]
