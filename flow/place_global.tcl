@@ -1,0 +1,40 @@
+# ============================================================================
+# place_global.tcl: timing and routability driven global placement
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage scan_swap
+
+# Every endpoint must be clocked and constrained before placement is worth
+# running, and the timer reports nothing when they are.
+set setup_report [file join $report_dir place_global_setup_check.rpt]
+tee -quiet -file $setup_report {check_setup -verbose -no_clock -unconstrained_endpoints}
+if {[file size $setup_report] > 0} {
+  error "unclocked or unconstrained endpoints, listed in $setup_report"
+}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+global_placement \
+  -timing_driven \
+  -routability_driven \
+  -density $place_density
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+
+save_stage place_global
