@@ -293,7 +293,7 @@ def raster6(coef, taps, verbose):
     rng = np.random.default_rng(6)
     channels = occupied(6, range(-21, 22, 2), rng)
     slots = {0: (-17, 2), 1: (-11, 5), 2: (-7, 7), 3: (-3, 9), 4: (1, 11), 5: (5, 13), 6: (9, 15), 7: (13, 17)}
-    return locked_case("raster6", 6, 1100, 1, channels, slots, 16, coef, taps, verbose)
+    return locked_case("raster6", 6, 1100, 1, channels, slots, 27, coef, taps, verbose)
 
 
 def same_bin(coef, taps, verbose):

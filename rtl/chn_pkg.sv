@@ -5,7 +5,7 @@
 package chn_pkg;
 
   // Filter bank
-  localparam int TAPS        = 8;
+  localparam int TAPS        = 10;
   localparam int BANKS       = TAPS / 2;
   localparam int BRANCHES    = 64;
 

@@ -73,10 +73,11 @@ sign-off run passed its constraint checks on the placed DEF.
 4 Decision and Open Points
 ==========================
 
-Synthesized cells put 10 taps nearest 52,000, and 8 taps second. The placed
-count at 8 taps is already 2,000 cells above the synthesized one, before the
-clock tree and hold repair add more, so the comparison should be repeated on
-placed counts once the flow reaches the clock tree. Slack here is an
-estimate with ideal clocks, and the register files' timing rests on their
-typical-only view, so every timing figure above is an estimate. The 6 and
-10 tap variants were neither placed nor checked for equivalence.
+Synthesized cells put 10 taps nearest 52,000 (6,883 short), ahead of 8 taps
+(9,871 short), so ``TAPS`` is set to 10. The history then takes five register
+files, two in the west column and three in the east one, and six memories are
+placed in all. The bench passed all nine runs at 10 taps with new vectors
+from the model (input rate 562.4 MS/s). Slack here is an estimate with ideal
+clocks, and the register files' timing rests on their typical-only view, so
+every timing figure above is an estimate. The 6 tap variant was neither
+placed nor checked for equivalence.
