@@ -69,7 +69,7 @@ synth: $(SYNTH_DIR)/$(TOP).v
 
 # Each variant is a build copy of the RTL with TAPS set in chn_pkg and the
 # prototype designed anew for that length.
-TAPS_VARIANTS := 6 10
+TAPS_VARIANTS := 6 8
 
 $(BUILD)/taps%/rtl.done: $(call stamps,$(RTL_FILES) model/prototype.py model/channelizer.py)
 	rm -rf $(@D)/rtl && mkdir -p $(@D)/rtl
@@ -131,7 +131,7 @@ early: $(EARLY_DEF)
 	signoff run signoff/$(TOP).toml --early $(EARLY_DEF)
 
 check_design:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/check_design
 
 signoff:
 	signoff run signoff/$(TOP).toml
