@@ -50,6 +50,9 @@ ROUTER = laypnr -no_init -no_splash -exit -threads $(THREADS)
 
 SIMULATOR = poppy sim
 
+# $(call simulate,TOP,FILES)
+simulate = $(SIMULATOR) -nospecify --seed 1 --top $(1) $(2)
+
 # -----------------------------------------------------------------------------
 # Equivalence
 # -----------------------------------------------------------------------------
