@@ -21,6 +21,8 @@ RESET_PORTS := $(shell python3 -c 'import json; d = json.load(open("design.json"
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/finish.mk
+-include flow/views.mk
 
 LAYOUT_DIR ?= $(BUILD)/layout
 

@@ -160,9 +160,11 @@ foreach chain $chains scan_input $scan_inputs scan_output $scan_outputs {
     puts $chain_file "[$scan_input getName] [$flop getName]"
   }
 
+  # The buffer's name carries no brackets, which parasitic files would escape
+  # differently from the netlist.
   set output_net [port_net $scan_output]
   free_output $output_net
-  set buffer [odb::dbInst_create $block [$db findMaster $scan_out_buffer] [$scan_output getName]_buffer]
+  set buffer [odb::dbInst_create $block [$db findMaster $scan_out_buffer] [string map {[ _ ] {}} [$scan_output getName]]_buffer]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $output_net
   place_near $buffer [pin_location $scan_output]
