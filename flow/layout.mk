@@ -11,7 +11,7 @@ LAYOUT_COMMON   := flow/common.tcl flow/settings.tcl
 
 export PLATFORM_DIR LAYOUT_DIR NETLIST SDC_FUNC
 
-LAYOUT_STAGES   := floorplan pdn scan_swap place_global scan_stitch place_detail route_global
+LAYOUT_STAGES   := floorplan pdn scan_swap place_global scan_stitch place_repair place_detail route_global
 
 .PHONY: $(LAYOUT_STAGES) place layout_picture check_floorplan clean_layout
 
@@ -29,7 +29,8 @@ $(LAYOUT_DIR)/pdn.odb:          $(LAYOUT_DIR)/floorplan.odb
 $(LAYOUT_DIR)/scan_swap.odb:    $(LAYOUT_DIR)/pdn.odb
 $(LAYOUT_DIR)/place_global.odb: $(LAYOUT_DIR)/scan_swap.odb
 $(LAYOUT_DIR)/scan_stitch.odb:  $(LAYOUT_DIR)/place_global.odb
-$(LAYOUT_DIR)/place_detail.odb: $(LAYOUT_DIR)/scan_stitch.odb
+$(LAYOUT_DIR)/place_repair.odb: $(LAYOUT_DIR)/scan_stitch.odb
+$(LAYOUT_DIR)/place_detail.odb: $(LAYOUT_DIR)/place_repair.odb
 $(LAYOUT_DIR)/route_global.odb: $(LAYOUT_DIR)/place_detail.odb
 
 $(LAYOUT_STAGES): %: $(LAYOUT_DIR)/%.odb

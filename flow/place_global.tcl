@@ -23,9 +23,13 @@ foreach {layer adjustment} $layer_adjustments {
 # Placement
 # ----------------------------------------------------------------------------
 
+# The placer's own buffers and sizes are not kept, because the repair stage
+# buffers and sizes the stitched placement again. Kept, they added about a
+# thousand cells and no slack.
 global_placement \
   -timing_driven \
   -routability_driven \
+  -keep_resize_below_overflow 0 \
   -density $place_density
 
 # ----------------------------------------------------------------------------

@@ -13,7 +13,11 @@ set hist_master         fakeregfile_64x64
 set fft_master          fakeregfile_32x46
 set site_name           asap7sc7p5t
 set tap_master          TAPCELL_ASAP7_75t_L
-set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Repair sizes every cell for area and leakage, and with RVT allowed it moved
+# over 40% of the cells to RVT before the clock tree and the routes had taken
+# their share of the slack. RVT stays out of the layout's repairs.
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -104,3 +108,15 @@ set signal_layers       M2-M6
 set clock_layers        M4-M6
 set place_density       0.62
 set layer_adjustments   {M1 0.5 M2 0.3 M3 0.2 M4 0.2 M5 0.2 M6 0.2}
+
+# ----------------------------------------------------------------------------
+# Placement repair
+# ----------------------------------------------------------------------------
+
+# Margins in percent of each limit, wire length in um, slack in ps. Wires
+# are cut only above the router's best buffer spacing, about 150 to 175 um
+# here, since a shorter cut adds delay.
+set repair_slew_margin  20
+set repair_cap_margin   20
+set repair_wire_length  180
+set repair_setup_margin 20

@@ -250,7 +250,7 @@ module chn
 
   // Sweep and interpolant decision
   logic                   sample_valid;
-  logic [2:0]             sample_slot;
+  logic [SLOTS-1:0]       sample_select;
   logic                   decide_interp;
   logic                   decide_first;
   logic                   decide_ontime;
@@ -262,6 +262,8 @@ module chn
   logic [2:0]             farrow_slot;
   logic [15:0]            farrow_i;
   logic [15:0]            farrow_q;
+  logic [2:0]             ted_slot;
+  logic                   filter_interp;
   logic                   loop_interp;
   logic [2:0]             loop_slot;
   logic [12:0]            loop_adjust;
@@ -277,7 +279,7 @@ module chn
     .sweep_busy    (sweep_busy),
     .sweep_active  (sweep_active),
     .sample_valid  (sample_valid),
-    .sample_slot   (sample_slot),
+    .sample_select (sample_select),
     .decide_interp (decide_interp),
     .decide_first  (decide_first),
     .decide_ontime (decide_ontime),
@@ -285,6 +287,8 @@ module chn
     .decide_mu     (decide_mu),
     .farrow_interp (farrow_interp),
     .farrow_slot   (farrow_slot),
+    .ted_slot      (ted_slot),
+    .filter_interp (filter_interp),
     .loop_interp   (loop_interp),
     .loop_slot     (loop_slot),
     .loop_adjust   (loop_adjust)
@@ -296,7 +300,7 @@ module chn
     .window_clk    (window_clk),
     .rst_core      (rst_core),
     .sample_valid  (sample_valid),
-    .sample_slot   (sample_slot),
+    .sample_select (sample_select),
     .hold          (hold),
     .decide_interp (decide_interp),
     .decide_first  (decide_first),
@@ -350,7 +354,6 @@ module chn
   logic                   ted_interp;
   logic                   ted_first;
   logic                   ted_ontime;
-  logic [2:0]             ted_slot;
   logic [21:0]            ted_error;
   logic [11:0]            ted_difference;
 
@@ -386,6 +389,7 @@ module chn
     .ted_slot       (ted_slot),
     .ted_error      (ted_error),
     .ted_difference (ted_difference),
+    .filter_interp  (filter_interp),
     .loop_interp    (loop_interp),
     .loop_slot      (loop_slot),
     .loop_adjust    (loop_adjust),

@@ -10,7 +10,7 @@ module farrow
   input  logic                rst_core,
 
   input  logic                sample_valid,
-  input  logic [2:0]          sample_slot,
+  input  logic [SLOTS-1:0]    sample_select,
   input  logic [SLOTS*32-1:0] hold,
 
   input  logic                decide_interp,
@@ -36,12 +36,21 @@ module farrow
   // never cleared, because a restarted slot refills all three samples before
   // it interpolates. For the same reason a reset may leave the ring turned.
   logic [95:0] window [SLOTS];
+  logic [31:0] newest;
   logic [31:0] tap [4];
+
+  // The sweep's one-hot slot picks the new sample from the hold bank
+  always_comb begin
+    newest = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      newest = newest | (hold[32*s +: 32] & {32{sample_select[s]}});
+    end
+  end
 
   assign tap[0] = window[0][95:64];
   assign tap[1] = window[0][63:32];
   assign tap[2] = window[0][31:0];
-  assign tap[3] = hold[32*sample_slot +: 32];
+  assign tap[3] = newest;
 
   always_ff @(posedge window_clk) begin
     for (int k = 0; k < SLOTS - 1; k++) begin

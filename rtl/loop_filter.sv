@@ -20,6 +20,8 @@ module loop_filter
   input  logic [21:0]        ted_error,
   input  logic [11:0]        ted_difference,
 
+  output logic               filter_interp,
+
   output logic               loop_interp,
   output logic [2:0]         loop_slot,
   output logic [12:0]        loop_adjust,
@@ -117,6 +119,10 @@ module loop_filter
       end
     end
   end
+
+  // An interpolant is known a cycle before its adjustment, so that the phase
+  // accumulator can read ahead
+  assign filter_interp = interp_c6;
 
   // Filter output to the phase accumulator
   logic               lock_update;

@@ -17,7 +17,7 @@ module nco
   output logic                sweep_busy,
   output logic                sweep_active,
   output logic                sample_valid,
-  output logic [2:0]          sample_slot,
+  output logic [SLOTS-1:0]    sample_select,
 
   output logic                decide_interp,
   output logic                decide_first,
@@ -27,6 +27,9 @@ module nco
 
   input  logic                farrow_interp,
   input  logic [2:0]          farrow_slot,
+
+  input  logic [2:0]          ted_slot,
+  input  logic                filter_interp,
 
   input  logic                loop_interp,
   input  logic [2:0]          loop_slot,
@@ -44,6 +47,7 @@ module nco
   // --------------------------------------------------------------------------
 
   logic [COUNT_WIDTH-1:0] sweep_count;
+  logic [2:0]             sample_slot;
 
   always_ff @(posedge clk) begin
     if (rst_core) begin
@@ -55,10 +59,26 @@ module nco
     end
   end
 
+  // The slot under the sweep is also kept one-hot, so that the reads of the
+  // slot state here and of the hold bank in the interpolator are AND-OR
+  // selects on a register rather than decodes of the count.
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      sample_select <= '0;
+    end else if (sweep_start) begin
+      sample_select <= SLOTS'(1);
+    end else begin
+      sample_select <= sample_select << 1;
+    end
+  end
+
   assign sweep_busy   = sweep_count != SWEEP_CYCLES;
-  assign sweep_active = sweep_count < SLOTS;
+  assign sweep_active = |sample_select;
   assign sample_slot  = sweep_count[2:0];
-  assign sample_valid = sweep_active & sweep_enable[sample_slot];
+  assign sample_valid = |(sample_select & sweep_enable);
+
+  a_select: assert property (@(posedge clk) disable iff (rst_core)
+    sample_select == ((sweep_count < SLOTS) ? SLOTS'(1) << sweep_count[2:0] : SLOTS'(0)));
 
   // --------------------------------------------------------------------------
   // Decision
@@ -68,6 +88,25 @@ module nco
   logic [1:0]  fill [SLOTS];
   logic        ontime [SLOTS];
   logic        fresh [SLOTS];
+
+  // State of the slot under the sweep
+  logic        fresh_read;
+  logic [1:0]  fill_read;
+  logic [17:0] phase_read;
+  logic        ontime_read;
+
+  always_comb begin
+    fresh_read  = 1'b0;
+    fill_read   = '0;
+    phase_read  = '0;
+    ontime_read = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      fresh_read  = fresh_read | (fresh[s] & sample_select[s]);
+      fill_read   = fill_read | (fill[s] & {2{sample_select[s]}});
+      phase_read  = phase_read | (phase[s] & {18{sample_select[s]}});
+      ontime_read = ontime_read | (ontime[s] & sample_select[s]);
+    end
+  end
 
   // A fresh slot reads as restarted: empty window, phase 0, on-time next
   logic        first;
@@ -79,10 +118,10 @@ module nco
   logic        interp;
   logic [17:0] phase_kept;
 
-  assign first      = fresh[sample_slot];
-  assign fill_now   = first ? 2'd0 : fill[sample_slot];
-  assign phase_now  = first ? 18'd0 : phase[sample_slot];
-  assign ontime_now = first | ontime[sample_slot];
+  assign first      = fresh_read;
+  assign fill_now   = first ? 2'd0 : fill_read;
+  assign phase_now  = first ? 18'd0 : phase_read;
+  assign ontime_now = first | ontime_read;
   assign filling    = fill_now != 2'd3;
   assign skip       = ~filling & (phase_now[17:16] != 2'd0);
   assign interp     = ~filling & (phase_now[17:16] == 2'd0);
@@ -109,24 +148,60 @@ module nco
   // --------------------------------------------------------------------------
 
   // The phase of an interpolant's slot holds its mu until the loop writes.
-  // The sum stays below 2^18, so only the clamp at zero is built.
+  // Mu and step are read and added a cycle ahead, while the loop filter forms
+  // the adjustment. Neither changes in that cycle, because a slot has one
+  // interpolant a sweep and the step loads only between sweeps.
+  logic [SLOTS-1:0]   read_select;
+  logic [SLOTS-1:0]   write_select;
   logic [17:0]        held_mu;
   logic [15:0]        step;
-  logic signed [18:0] phase_sum;
+  logic [18:0]        phase_base;
+  logic signed [19:0] phase_sum;
   logic [17:0]        phase_next;
 
-  assign held_mu    = phase[loop_slot];
-  assign step       = sweep_step[16*loop_slot +: 16];
-  assign phase_sum  = $signed({1'b0, held_mu}) + $signed({3'b000, step}) + $signed(loop_adjust);
-  assign phase_next = phase_sum[18] ? 18'd0 : phase_sum[17:0];
+  // Slot of the loop filter stage, one-hot
+  always_ff @(posedge back_clk) begin
+    read_select <= SLOTS'(1) << ted_slot;
+  end
+
+  always_comb begin
+    held_mu = '0;
+    step    = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      held_mu = held_mu | (phase[s] & {18{read_select[s]}});
+      step    = step | (sweep_step[16*s +: 16] & {16{read_select[s]}});
+    end
+  end
+
+  always_ff @(posedge back_clk) begin
+    phase_base <= {1'b0, held_mu} + {3'b000, step};
+  end
+
+  always_ff @(posedge back_clk) begin
+    if (rst_core) begin
+      write_select <= '0;
+    end else begin
+      write_select <= {SLOTS{filter_interp}} & read_select;
+    end
+  end
+
+  // The sum stays below 2^18, so only the clamp at zero is built
+  assign phase_sum  = $signed({1'b0, phase_base}) + $signed(loop_adjust);
+  assign phase_next = phase_sum[19] ? 18'd0 : phase_sum[17:0];
+
+  a_base_current: assert property (@(posedge clk) disable iff (rst_core)
+    loop_interp |-> phase_base == {1'b0, phase[loop_slot]} + {3'b000, sweep_step[16*loop_slot +: 16]});
+
+  a_write_select: assert property (@(posedge clk) disable iff (rst_core)
+    write_select == (loop_interp ? SLOTS'(1) << loop_slot : SLOTS'(0)));
 
   // Slot state
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic decide_here;
     logic write_here;
 
-    assign decide_here = sample_valid & (sample_slot == s);
-    assign write_here  = loop_interp & (loop_slot == s);
+    assign decide_here = sample_select[s] & sweep_enable[s];
+    assign write_here  = write_select[s];
 
     always_ff @(posedge back_clk) begin
       if (decide_here) begin

@@ -3,3 +3,10 @@ synth_taps6,6,synthesis,40324,8222,6697.5,11,,,,,synth_taps
 synth_taps8,8,synthesis,42129,8496,7191.0,1,,,,,synth_taps
 synth_taps10,10,synthesis,45117,8774,7810.7,1,,,,,synth_taps
 flow_taps8,8,detailed placement,44201,8496,8094,-167,-20684,-10,0.097,,synth_taps
+place_base,10,detailed placement,50042,8774,8744,-200,-29467,-10,0.097,,place_repair
+place_repair_rvt,10,detailed placement,50652,8774,8828,52,0,-10,0.097,,place_repair
+place_repair,10,detailed placement,50295,8774,8812,57,0,-10,0.096,,place_repair
+place_repair_keep,10,detailed placement,51373,8774,8883,54,0,-10,0.096,,place_repair
+place_select_wire100,10,detailed placement,51140,8808,8899,66,0,-10,0.097,,place_select
+place_select_number,10,detailed placement,50909,8808,8892,67,0,-10,0.097,,place_select
+place_select,10,detailed placement,51570,8816,8965,66,0,-10,0.096,,place_select
