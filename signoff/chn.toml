@@ -129,3 +129,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after the first global placement"
+
+# -----------------------------------------------------------------------------
+# Coverage
+# -----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "fft_twiddle"
+text   = ["default: {w_re, w_im}"]
+reason = "the twiddle exponents n3 (k1 + 2 k2) reach 45 of 64 steps at most, so the fourth quadrant is never addressed"

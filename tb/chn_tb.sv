@@ -385,6 +385,7 @@ module chn_tb;
                            expect_frame(entry), expect_slot(entry), output_text(word),
                            output_text(expect_output(entry))));
           sweep_check(int'(expect_frame(entry)), int'(expect_slot(entry)), at);
+          slot_model_output(int'(expect_slot(entry)), word);
         end
         stream_index++;
       end
@@ -530,6 +531,115 @@ module chn_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Slot status model
+  // --------------------------------------------------------------------------
+
+  // Lock flag and gain of every slot, replayed from its north outputs. A ring
+  // read shows a snapshot that is renewed at least every six ring_clk cycles
+  // and then crosses to the ring, so it may hold any state of the last
+  // STATUS_WINDOW_NS.
+  localparam real STATUS_WINDOW_NS = 250.0;
+
+  typedef struct {
+    real         at;
+    logic [11:0] gain;
+    bit          locked;
+  } slot_state_t;
+
+  bit          slot_model_on  = 1'b0;
+  logic [3:0]  model_shift    = '0;
+  logic [9:0]  model_target   = '0;
+  logic [15:0] model_lock_thr = '0;
+  logic [11:0] model_gain     [SLOTS];
+  int          model_average  [SLOTS];
+  logic [9:0]  model_mid_i    [SLOTS];
+  logic [9:0]  model_mid_q    [SLOTS];
+  bit          model_locked   [SLOTS];
+  slot_state_t slot_history   [SLOTS][$];
+
+  function automatic int magnitude(logic [9:0] value);
+    return ($signed(value) < 0) ? -int'($signed(value)) : int'($signed(value));
+  endfunction
+
+  function automatic void slot_model_record(int slot);
+    slot_state_t state;
+    state.at     = $realtime;
+    state.gain   = model_gain[slot];
+    state.locked = model_locked[slot];
+    slot_history[slot].push_back(state);
+  endfunction
+
+  // Restarted slots take the initial gain of the commit, the others keep
+  // the one loaded by the core reset.
+  function automatic void slot_model_start();
+    logic [15:0] slot_config;
+    logic [15:0] gain_reset;
+
+    gain_reset     = shadow_reset(REG_AGC_GAIN0);
+    model_shift    = shadow_model[REG_LOOP][13:10];
+    model_target   = shadow_model[REG_AGC_TARGET][9:0];
+    model_lock_thr = shadow_model[REG_LOCK_THR];
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_config         = shadow_model[REG_SLOT_CFG + slot];
+      model_gain[slot]    = (slot_config[15] || slot_config[5:0] != 6'd0)
+                            ? shadow_model[REG_AGC_GAIN0][11:0] : gain_reset[11:0];
+      model_average[slot] = 0;
+      model_mid_i[slot]   = '0;
+      model_mid_q[slot]   = '0;
+      model_locked[slot]  = 1'b0;
+      slot_history[slot].delete();
+      slot_model_record(slot);
+    end
+    slot_model_on = 1'b1;
+  endfunction
+
+  function automatic void slot_model_output(int slot, logic [25:0] word);
+    logic [9:0] out_i_seen;
+    logic [9:0] out_q_seen;
+    int         level;
+    int         gain_sum;
+
+    if (!slot_model_on)
+      return;
+    out_i_seen = word[19:10];
+    out_q_seen = word[9:0];
+    level      = magnitude(out_i_seen) + magnitude(out_q_seen);
+
+    // Lock average at on-time outputs
+    if (word[20]) begin
+      model_average[slot] = model_average[slot] + level
+                            - (magnitude(model_mid_i[slot]) + magnitude(model_mid_q[slot]))
+                            - (model_average[slot] >>> 8);
+      model_locked[slot]  = (model_average[slot] >>> 8) >= int'(model_lock_thr);
+    end else begin
+      model_mid_i[slot] = out_i_seen;
+      model_mid_q[slot] = out_q_seen;
+    end
+
+    // Gain update at every output
+    gain_sum = int'(model_gain[slot]) + ((int'(model_target) - level) >>> model_shift);
+    model_gain[slot] = (gain_sum < 1) ? 12'd1 : (gain_sum > 4095) ? 12'd4095 : 12'(gain_sum);
+
+    slot_model_record(slot);
+  endfunction
+
+  // True if the slot held the value at some time in the window before a read
+  function automatic bit slot_model_allows(int slot, real at, bit is_gain, logic [11:0] value);
+    slot_state_t state;
+
+    while (slot_history[slot].size() > 1 && slot_history[slot][1].at <= at - STATUS_WINDOW_NS)
+      void'(slot_history[slot].pop_front());
+    for (int index = 0; index < slot_history[slot].size(); index++) begin
+      state = slot_history[slot][index];
+      if (state.at > at)
+        break;
+      if (is_gain ? state.gain == value : state.locked == value[0])
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Register ring stimulus
   // --------------------------------------------------------------------------
 
@@ -587,6 +697,7 @@ module chn_tb;
 
   logic [15:0] response_header [RESPONSE_SIZE];
   logic [15:0] response_data   [RESPONSE_SIZE];
+  real         response_time   [RESPONSE_SIZE];
   int          response_count = 0;
 
   function automatic void shadow_clear();
@@ -663,6 +774,7 @@ module chn_tb;
 
     response_header[response_count % RESPONSE_SIZE] = packet_out_header;
     response_data[response_count % RESPONSE_SIZE]   = seen;
+    response_time[response_count % RESPONSE_SIZE]   = $realtime;
     response_count++;
   endfunction
 
@@ -1006,8 +1118,51 @@ module chn_tb;
       slot_config = shadow_model[REG_SLOT_CFG + slot];
       if (slot_config[15] && gain[11:0] == 12'h0)
         fail($sformatf("GAIN of enabled slot %0d reads 0", slot));
+      if (slot_model_on && gain[11:0] != model_gain[slot])
+        fail($sformatf("GAIN of slot %0d reads %0d at the end, expected %0d", slot, gain[11:0],
+                       model_gain[slot]));
+      if (slot_model_on && model_locked[slot] != status_expect[slot])
+        fail($sformatf("slot model ends with lock flag %0d on slot %0d, the case with %0d",
+                       model_locked[slot], slot, status_expect[slot]));
     end
     note($sformatf("STATUS %04h, locked %02h", value, value[15:8]));
+  endtask
+
+  // STATUS and every GAIN read against the slot model until the input ends
+  task automatic status_poll();
+    int          first;
+    int          id;
+    int          polls;
+    logic [15:0] value;
+    logic [7:0]  locked_seen;
+    real         at;
+
+    polls = 0;
+    while (feed_index < feed_end) begin
+      first = ring_posted;
+      ring_post(header(OP_READ, 6'd0, REG_STATUS), 16'($urandom), 0, 0, id);
+      for (int slot = 0; slot < SLOTS; slot++)
+        ring_post(header(OP_READ, 6'd0, REG_GAIN + 8'(slot)), 16'($urandom), 0, 0, id);
+      ring_idle();
+
+      value       = response_data[first % RESPONSE_SIZE];
+      at          = response_time[first % RESPONSE_SIZE];
+      locked_seen = value[15:8];
+      if (value[0])
+        fail("STATUS shows a FIFO overflow");
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (!slot_model_allows(slot, at, 1'b0, 12'(locked_seen[slot])))
+          fail($sformatf("STATUS lock flag of slot %0d read %0d, not its state in the last %0.0f ns",
+                         slot, locked_seen[slot], STATUS_WINDOW_NS));
+        value = response_data[(first + 1 + slot) % RESPONSE_SIZE];
+        at    = response_time[(first + 1 + slot) % RESPONSE_SIZE];
+        if (!slot_model_allows(slot, at, 1'b1, value[11:0]))
+          fail($sformatf("GAIN of slot %0d read %0d, not its gain in the last %0.0f ns", slot,
+                         value[11:0], STATUS_WINDOW_NS));
+      end
+      polls++;
+    end
+    note($sformatf("%0d status polls against the slot model", polls));
   endtask
 
   task automatic overflow_clear_check();
@@ -1032,20 +1187,19 @@ module chn_tb;
   // Runs on one case from start to end
   // --------------------------------------------------------------------------
 
-  task automatic run_case(string name, int pattern, bit with_status);
+  task automatic run_case(string name, int pattern);
     real rate;
 
-    load_case(name, with_status);
+    load_case(name, 1'b1);
     watchdog_set(6.0 * input_count + 20000.0);
     power_on();
     post_writes(1'b0, 1'b1);
     commit_wait_at_once();
+    slot_model_start();
     feed_start(pattern, input_count);
+    status_poll();
     stream_finish();
-    if (with_status)
-      status_check();
-    else
-      overflow_clear_check();
+    status_check();
 
     rate = 1000.0 * feed_total / (period_ns * (feed_last - feed_first + (pattern == FEED_FULL ? 2 : 1)));
     note($sformatf("%0d samples accepted at %0.1f MS/s", feed_total, rate));
@@ -1359,6 +1513,9 @@ module chn_tb;
     ring_expect_write(REG_STATUS, 16'hffff, OP_DONE, "read-only register");
     ring_expect_write(REG_GAIN + 8'd3, 16'hffff, OP_DONE, "read-only register");
 
+    // Restarts by commits copied at once
+    restart_gain_check();
+
     // Back to the reset values, then the case's settings. No frame has left
     // the FFT, so the commit is copied at once, but the write right behind it
     // still meets the open handshake.
@@ -1431,6 +1588,60 @@ module chn_tb;
     stream_finish_record(1'b0);
   endtask
 
+  // Each round commits new slot settings and initial gain before any input.
+  // A slot whose enable or bin changed restarts and reads back the new
+  // initial gain, while the others keep theirs. The last round returns every
+  // slot to its reset settings and gain, as after a core reset.
+  localparam logic [11:0] ROUND_GAIN [4] = '{12'h9a5, 12'h163, 12'hfff, 12'h400};
+
+  task automatic restart_gain_check();
+    logic [15:0] slot_config [SLOTS];
+    logic [11:0] gain_expect [SLOTS];
+    logic [15:0] gain_reset;
+    logic [15:0] value;
+    logic [15:0] previous;
+    int          id;
+
+    gain_reset = shadow_reset(REG_AGC_GAIN0);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_config[slot] = 16'h0000;
+      gain_expect[slot] = gain_reset[11:0];
+    end
+
+    for (int round = 0; round < 4; round++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        previous = slot_config[slot];
+        case (round)
+          0: slot_config[slot] = {1'b1, 2'b00, 5'(20 + slot), 2'b00, 6'(11 * slot + 5)};
+          1: if (slot % 2 == 0)
+               slot_config[slot][5:0] = slot_config[slot][5:0] + 6'd32;
+             else
+               slot_config[slot][12:8] = slot_config[slot][12:8] + 5'd1;
+          2: if (slot % 2 == 1)
+               slot_config[slot][15] = 1'b0;
+          default:
+            slot_config[slot] = 16'h0000;
+        endcase
+        if (slot_config[slot][15] != previous[15] || slot_config[slot][5:0] != previous[5:0])
+          gain_expect[slot] = ROUND_GAIN[round];
+        ring_post(header(OP_WRITE, 6'd0, REG_SLOT_CFG + 8'(slot)), slot_config[slot], 0, 0, id);
+      end
+      ring_post(header(OP_WRITE, 6'd0, REG_AGC_GAIN0), 16'(ROUND_GAIN[round]), 0, 0, id);
+      ring_idle();
+      commit_send(16'h0000);
+      commit_wait_at_once();
+
+      // Status renews within six ring cycles and then crosses
+      repeat (20) @(posedge ring_clk);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        ring_read(REG_GAIN + 8'(slot), value);
+        if (value[11:0] != gain_expect[slot])
+          fail($sformatf("GAIN of slot %0d reads %03h after commit round %0d, expected %03h", slot,
+                         value[11:0], round, gain_expect[slot]));
+      end
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Resets with the clock gates closed
   // --------------------------------------------------------------------------
@@ -1493,10 +1704,10 @@ module chn_tb;
     note($sformatf("test %s, clk period %0.3f ns", test_name, period_ns));
 
     case (test_name)
-      "workload":   run_case("workload8", FEED_FULL, 1'b1);
-      "raster6":    run_case("raster6", FEED_RASTER6, 1'b1);
-      "impulse":    run_case("impulse", FEED_FULL, 1'b0);
-      "same_bin":   run_case("same_bin", FEED_FULL, 1'b0);
+      "workload":   run_case("workload8", FEED_FULL);
+      "raster6":    run_case("raster6", FEED_RASTER6);
+      "impulse":    run_case("impulse", FEED_FULL);
+      "same_bin":   run_case("same_bin", FEED_FULL);
       "overflow":   run_overflow();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
