@@ -37,6 +37,7 @@ module cfg_regs
   output logic [9:0]          act_agc_target,
   output logic [11:0]         act_agc_gain0,
   output logic [15:0]         act_lock_thr,
+  output logic                act_configured,
   output logic [SLOTS-1:0]    restart_mask,
   output logic                clr_overflow
 );
@@ -252,6 +253,7 @@ module cfg_regs
       act_agc_target <= AGC_TARGET_RESET;
       act_agc_gain0  <= AGC_GAIN0_RESET;
       act_lock_thr   <= LOCK_THR_RESET;
+      act_configured <= 1'b0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
         act_enable[s]        <= slot_cfg[s][11];
@@ -266,6 +268,7 @@ module cfg_regs
       act_agc_target <= agc_target;
       act_agc_gain0  <= agc_gain0;
       act_lock_thr   <= lock_thr;
+      act_configured <= 1'b1;
     end
   end
 

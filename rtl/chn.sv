@@ -62,6 +62,7 @@ module chn
   logic [9:0]             act_agc_target;
   logic [11:0]            act_agc_gain0;
   logic [15:0]            act_lock_thr;
+  logic                   act_configured;
   logic                   commit_apply;
   logic [SLOTS-1:0]       restart_mask;
   logic                   clr_overflow;
@@ -86,15 +87,20 @@ module chn
   );
 
   // Sample FIFO
+  // The lane is not known until the first commit after a core reset, so the
+  // tap takes no sample before it.
+  logic                   lane_push;
   logic                   fifo_valid;
   logic [23:0]            fifo_data;
   logic                   fifo_pop;
+
+  assign lane_push = lane_valid & act_configured;
 
   in_fifo u_fifo (
     .clk          (clk),
     .rst          (rst_core),
     .clr_overflow (clr_overflow),
-    .push         (lane_valid),
+    .push         (lane_push),
     .push_data    (lane_data),
     .pop          (fifo_pop),
     .head_valid   (fifo_valid),
@@ -452,6 +458,7 @@ module chn
     .act_agc_target  (act_agc_target),
     .act_agc_gain0   (act_agc_gain0),
     .act_lock_thr    (act_lock_thr),
+    .act_configured  (act_configured),
     .restart_mask    (restart_mask),
     .clr_overflow    (clr_overflow)
   );

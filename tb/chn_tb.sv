@@ -234,6 +234,7 @@ module chn_tb;
 
   bit          core_reset_req = 1'b1;
   int          core_high     = 0;
+  bit          lane_open     = 1'b0;
   bit          feed_enable   = 1'b0;
   int          feed_pattern  = FEED_FULL;
   int          feed_index    = 0;
@@ -241,6 +242,11 @@ module chn_tb;
   bit          feed_phase    = 1'b0;
   real         feed_credit   = 0.0;
   logic [3:0]  sample_lanes  = 4'b0001;
+  logic [1:0]  active_lane   = 2'd0;
+  logic [1:0]  commit_lane   = 2'd0;
+  bit          commit_open   = 1'b0;
+  bit          lane_doubt    = 1'b0;
+  logic [1:0]  doubt_lane    = 2'd0;
   bit          lane_garbage  = 1'b1;
   longint      feed_first    = 0;
   longint      feed_last     = 0;
@@ -248,20 +254,32 @@ module chn_tb;
 
   // All core-side inputs change on the falling edge, so the rising edge sees
   // them settled and the reset synchronizer count is exact.
+  //
+  // After a core reset the lane opens at the third rising edge with rst_n high
+  // if a commit was pending through the reset, or else once a commit is seen
+  // to complete. Until then every lane offers valid garbage, but the lanes the
+  // sample may take go idle while a commit is on its way, since the bench
+  // cannot tell the edge that applies it.
   always @(negedge clk) begin : core_drive
     logic [99:0] word;
-    bit          accept;
+    bit          garbage;
     bit          present;
 
-    rst_n     = !core_reset_req;
-    core_high = rst_n ? ((core_high < 2) ? core_high + 1 : 2) : 0;
-    accept    = (core_high == 2);
+    rst_n = !core_reset_req;
+    if (!rst_n) begin
+      core_high = 0;
+      lane_open = 1'b0;
+    end else if (core_high < 3) begin
+      core_high++;
+      lane_open = core_high == 3 && commit_open;
+    end
+    garbage = !lane_open && (core_high < 3 || !commit_open);
 
     for (int lane = 0; lane < 4; lane++)
       word[25 * lane +: 25] = {1'($urandom), 24'($urandom)};
 
     present = 1'b0;
-    if (accept && feed_enable && feed_index < feed_end) begin
+    if (lane_open && feed_enable && feed_index < feed_end) begin
       case (feed_pattern)
         FEED_FULL: begin
           present    = !feed_phase;
@@ -283,14 +301,12 @@ module chn_tb;
     end
 
     for (int lane = 0; lane < 4; lane++) begin
-      if (sample_lanes[lane]) begin
-        if (!accept)
-          word[25 * lane + 24] = lane_garbage;
-        else if (present)
-          word[25 * lane +: 25] = {1'b1, input_mem[feed_index]};
-        else
-          word[25 * lane + 24] = 1'b0;
-      end
+      if (garbage)
+        word[25 * lane + 24] = lane_garbage;
+      else if (sample_lanes[lane] && present)
+        word[25 * lane +: 25] = {1'b1, input_mem[feed_index]};
+      else if (sample_lanes[lane])
+        word[25 * lane + 24] = 1'b0;
     end
 
     if (present) begin
@@ -903,12 +919,6 @@ module chn_tb;
   // Resets
   // --------------------------------------------------------------------------
 
-  logic [1:0] active_lane = 2'd0;
-  logic [1:0] commit_lane = 2'd0;
-  bit         commit_open = 1'b0;
-  bit         lane_doubt  = 1'b0;
-  logic [1:0] doubt_lane  = 2'd0;
-
   // Until a commit is seen to complete, the sample goes on both lanes it may take.
   function automatic void lanes_update();
     sample_lanes = 4'b0001 << active_lane;
@@ -932,7 +942,7 @@ module chn_tb;
     repeat (3) @(posedge ring_clk);
   endtask
 
-  // The bench restarts the case from sample 0 at the end of a core reset.
+  // The bench restarts the case from sample 0 once the lane opens again.
   task automatic core_reset_begin();
     core_reset_req = 1'b1;
     wait_cycles(3);
@@ -1062,6 +1072,8 @@ module chn_tb;
       if (op_back == OP_DONE) begin
         if (applied && commit_open)
           active_lane = commit_lane;
+        if (applied)
+          lane_open = 1'b1;
         commit_open = 1'b0;
         lanes_update();
         return;
@@ -1079,6 +1091,7 @@ module chn_tb;
       ring_write(REG_LANE, shadow_model[REG_LANE], op_back);
       if (op_back == OP_DONE) begin
         active_lane = commit_lane;
+        lane_open   = 1'b1;
         commit_open = 1'b0;
         lanes_update();
         return;
@@ -1316,6 +1329,9 @@ module chn_tb;
     core_reset_begin();
     wait_cycles(4);
     core_reset_end();
+
+    // Samples before the first commit
+    wait_cycles(200);
     commit_send(commit_value(1'b0));
     commit_wait(1'b1);
 

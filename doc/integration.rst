@@ -1,0 +1,220 @@
+..
+   ============================================================================
+   integration.rst: placing the block in the channelizer row
+   ============================================================================
+
+################################
+Bonnethead-CHN Integration Notes
+################################
+
+1 The Row
+=========
+
+Four instances of the block stand in one row over the chip's clock spine,
+abutted west edge to east edge. The front end drives the row bus, and the ring
+master drives the register ring, into the west edge of the westmost instance
+(instance 0). Every instance forwards both to its east neighbour, and the
+ring leaves the east edge of instance 3 back to the ring master. Each instance
+delivers its channels on its own north edge. The block itself is described in
+the Bonnethead-CHN Fine Channelizer Datasheet, called the block specification
+below.
+
+Every east pin lies on the layer and track of its west partner (block
+specification, section 8.5), so abutment joins ``bus_out`` to ``bus_in`` and
+``ring_out_*`` to ``ring_in_*`` without any wire.
+
+1.1 Row bus
+-----------
+
+Each instance registers the bus at its west pins and again at its east pins, so
+``bus_out`` carries ``bus_in`` exactly two ``clk`` cycles later. No stage can
+be added to shorten that run. Every instance sees the same words on every lane,
+later by two cycles for each instance to its west. The bus that leaves the east
+edge of instance 3 can be left open.
+
+1.2 Register ring
+-----------------
+
+A packet is a header word with a 6-bit hop count followed by a data word
+(block specification, section 7.1). A node executes a read or a write whose
+hop count is 0 and decrements the hop count of any other, so a packet for
+instance ``i`` leaves the ring master with hop count ``i``. Each node delays
+the ring by two ``ring_clk`` cycles. Executed reads and writes come back with
+op 2 and refused writes with op 3. A packet that comes back with op 0 or 1 had
+a hop count of 4 or more and reached no instance.
+
+The table below gives the hop count of each instance and the delays from the
+west pins of instance 0, without the chip's own wiring.
+
+=========================  =========  =============  ==================
+Pins                       Hop count  Bus (``clk``)  Ring (``ring_clk``)
+=========================  =========  =============  ==================
+West pins of instance 0    0          0              0
+West pins of instance 1    1          2              2
+West pins of instance 2    2          4              4
+West pins of instance 3    3          6              6
+East pins of instance 3               8              8
+=========================  =========  =============  ==================
+
+2 Clocks
+========
+
+``clk`` and ``ring_clk`` enter each instance at its south-west corner, on the
+first two south pins (block specification, section 8.5). The spine must
+deliver ``clk`` to the four corners at the same time. The block's port budgets
+and the row check assume it, and any difference that the chip leaves between
+two neighbours adds to the clock skew of every seam path between them, at the
+cost of their hold and setup margins. ``ring_clk`` is timed across the seam in
+the same way and is delivered alike. The two clocks are asynchronous to each
+other. In ``shift`` mode both run at 10 ns.
+
+3 Resets
+========
+
+Every instance has a core reset (``rst_n``) and a ring reset (``ring_rst_n``),
+both active low. Each is asserted asynchronously and released through a
+two-flop synchronizer, so its domain leaves reset at the second rising edge of
+its clock after the input goes high. The inputs need no timing relation to
+either clock. Either domain of any instance can be reset alone, with the
+outcome given in the table below.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Reset
+     - Cleared or held
+     - Kept
+   * - Core
+     - FIFO, engine, slot state, active settings (all slots disabled, lane
+       0), ``out_valid`` low
+     - Bus forwarding, ring node, shadow registers
+   * - Ring
+     - Ring node, shadow registers, ``ring_out_valid`` low
+     - Active settings and all core work, bus forwarding
+
+The bus registers have no reset, so a core reset of one instance does not
+disturb the row. The bus keeps flowing through it word for word, and the
+instances east of it lose no sample. The instance itself takes no lane sample
+and stops its channels until its next commit, and because its shadow registers
+keep the last settings, a write of ``COMMIT`` alone restores them.
+
+A ring reset drops every word that reaches the instance while it lasts, so the
+packets for the instances east of it are lost as well, and the node starts
+again expecting a header. The ring master should therefore send no packet while
+any ring reset is held, and start again with a header. After a ring reset the
+shadow registers hold their reset values, so they must be written in full
+before the next ``COMMIT``, or the commit disables every slot. The outcome of a
+commit that meets a reset is given in the interface document (Bonnethead-CHN
+Interface, section 3).
+
+4 Configuration
+===============
+
+4.1 Sequence
+------------
+
+Each instance is configured through the ring, with hop count ``i`` for
+instance ``i``, in the steps below. The instances are independent, so their
+steps can be interleaved.
+
+1. Release ``ring_rst_n``. The first word is accepted at the second rising
+   edge of ``ring_clk`` with ``ring_rst_n`` high (block specification,
+   section 6).
+2. Write the shadow registers (``SLOT_CFG``, ``SLOT_STEP``, ``LANE``,
+   ``LOOP``, ``AGC_TARGET``, ``AGC_GAIN0``, ``LOCK_THR``). Each write comes
+   back with op 2.
+3. Write ``COMMIT``, with bit 0 set to clear the overflow flag as well.
+4. Wait for the commit to be applied. While it is pending, every write to the
+   instance comes back with op 3 and changes nothing. The ring master repeats
+   a write of a value it has just written (the ``LANE`` value, for example)
+   until it comes back with op 2. No register shows a pending commit, and reads
+   are executed as usual.
+
+In traffic the core applies a commit at the next frame boundary, and the frame
+after that boundary is the first that uses the new settings (block
+specification, section 7.2). The first commit after a core reset does not wait
+for a boundary. As long as no frame has left the FFT since the reset, it is
+applied 3 to 4 ``clk`` cycles after the core has synchronized the request, and
+it sets the lane. A commit that is still pending when ``rst_n`` is released is
+applied in the first cycle after the reset. The chip can therefore configure
+an instance while its core reset is held, and release ``rst_n`` once
+``COMMIT`` has been written.
+
+4.2 Status
+----------
+
+A read of ``STATUS`` (0x20) or of ``GAIN s`` (0x21 to 0x28) with hop count
+``i`` returns the status of instance ``i`` in the data word, with op 2.
+``STATUS`` holds the lock flag of each slot (bits 15:8) and the sticky FIFO
+overflow flag (bit 0). The core renews the status at least every six
+``ring_clk`` cycles, except in the first 63 ``clk`` cycles after a core reset.
+The overflow flag is cleared by a core reset and by a commit whose ``COMMIT``
+write had bit 0 set. A read of a shadow register returns the value last
+written, which the core uses only after the next commit.
+
+5 Front End
+===========
+
+The block accepts one sample every two cycles in the long run (562.5 MS/s at
+1.125 GHz), against 512 MS/s for an 8 MHz sub-band, and a 16-entry FIFO takes
+up the bursts. On every lane the front end must deliver at most
+``ceil(W/2) + 15`` samples in any ``W`` consecutive cycles, for every ``W``
+(block specification, section 5.3). A sample that meets a full FIFO is dropped
+and sets the overflow flag of that instance. A cycle without a sample on a
+lane has the lane's valid bit low (Bonnethead-CHN Interface, section 1.1).
+Because the bus passes each instance as a pure delay, a pattern that keeps to
+the limit at instance 0 keeps to it at every instance.
+
+6 Power
+=======
+
+The supply pins of the block are its ``VDD`` and ``VSS`` straps on M9. They run
+north over the full height of the core, 1.6 um wide, with ``VDD`` and ``VSS``
+alternating 5.4 um apart (block specification, section 10.2), and the chip's
+grid connects to them. Under each M9 strap a narrow M7 column joins the
+block's M8 straps to its M6 straps. Apart from those columns M7 is free for the
+chip's wires over the row, and the LEF abstract shows them as the only M7
+obstructions. M8 and M9 over the block carry only the block's power.
+
+The block holds its static drop within 2% of the supply on each rail, measured
+from its M9 pins (block specification, section 10.3). The chip's drop from
+its supply to those pins adds to the block's, so the chip's limit for the
+whole path is shared out between the two levels, and the chip's grid must keep
+its own part within that limit less the block's 2%. The six memories of an
+instance draw about 6.2 mW each (an estimate, from their typical-only Liberty
+view).
+
+7 Hand-off Views
+================
+
+The views below are built from the routed block. The Liberty views are each
+written in a session with that corner alone, from constraints without a driving
+cell on the inputs, so that the chip's own drivers are timed against them.
+
+=============  ================================================================
+View           Contents
+=============  ================================================================
+GDS            Layout of the block
+LEF abstract   Outline, signal pins on M4 to M6, supply pins on M9,
+               obstructions on M1 to M6 and M8, the M7 via columns
+Netlist        Verilog of the routed block, scan chains included
+SPEF           Parasitics of the routed block
+SDC            One for each mode (``func`` and ``shift``), with the port
+               budgets of the block specification, section 12.2
+Liberty        SS, TT and FF, each within 10 ps of the routed block's own
+               timing on every arc
+=============  ================================================================
+
+The scan chains, their order and their inversion at every flop are described
+in the block specification, section 11.
+
+8 Sign-off State
+================
+
+The block is not signed off. The layout flow does not yet reach a routed
+block, so the clock tree, the detailed routing and the views of section 7 are
+still to come, and the row check has not been run. The views come from the
+flow once the routed layout exists. Until then every figure in the block
+specification that rests on placement, or on the memories' typical-only
+Liberty view, is an estimate.
