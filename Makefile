@@ -133,10 +133,15 @@ early: $(EARLY_DEF)
 	signoff run signoff/$(TOP).toml --early $(EARLY_DEF)
 
 check_design:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/check_design
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/check_design
 
-signoff:
-	signoff run signoff/$(TOP).toml
+# The whole sign-off, then the project's own checks, which read its power
+# report. Both run even when the first fails.
+signoff: gds views
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own_checks || status=1; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Continuous integration
