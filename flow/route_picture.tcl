@@ -22,6 +22,9 @@ set routed [list \
 
 save_image -width 1600 {*}$routed [file join $layout_dir route.png]
 
+# Small copy for the README
+save_image -width 560 {*}$routed [file join $layout_dir route_small.png]
+
 save_image -width 1200 {*}$routed \
   -display_option {Nets/Signal false} \
   -display_option {Nets/Clock true} \

@@ -10,3 +10,8 @@ place_repair_keep,10,detailed placement,51373,8774,8883,54,0,-10,0.096,,place_re
 place_select_wire100,10,detailed placement,51140,8808,8899,66,0,-10,0.097,,place_select
 place_select_number,10,detailed placement,50909,8808,8892,67,0,-10,0.097,,place_select
 place_select,10,detailed placement,51570,8816,8965,66,0,-10,0.096,,place_select
+cts,10,clock tree,48713,8816,7638.0,57,0,-53,,,route_first
+cts_repair,10,repair after the tree,50151,8816,7751.3,23,0,8,,,route_first
+route,10,detailed route,51058,8816,7830.5,21,0,0.3,0,0,route_first
+eco,10,routed ECO,51822,8816,7888.2,21,0,8.9,0,0,route_first
+signoff_first,10,whole sign-off,51822,8816,7888.2,29.2,0,9.0,0,0,route_first
