@@ -85,9 +85,17 @@ on the reset recovery arcs, by up to 22.5 ps on pulse width and by 21 to
 96 ps on the minimum period of ``clk``, while every data and clock-tree arc is
 within 3.3 ps. The item stands in the pending list.
 
-5 Next
-======
+5 Recorded Run
+===============
 
-The run was repeated with ``--record`` to write ``runs/signoff.csv``. The
-Liberty item needs views whose reset arcs follow the block's own bound, which
-the view writer does not give as used here.
+The whole run was repeated on the same database with ``--record``
+(``signoff_record``), which wrote ``runs/signoff.csv``. Every figure equalled
+the first run's, and its verdict line was:
+
+.. code-block:: text
+
+   SIGNOFF PASS chn: 28 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
+
+The block is still not signed off, because the project's Liberty check fails.
+That item needs views whose reset arcs follow the block's own bound.

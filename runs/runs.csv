@@ -15,3 +15,4 @@ cts_repair,10,repair after the tree,50151,8816,7751.3,23,0,8,,,route_first
 route,10,detailed route,51058,8816,7830.5,21,0,0.3,0,0,route_first
 eco,10,routed ECO,51822,8816,7888.2,21,0,8.9,0,0,route_first
 signoff_first,10,whole sign-off,51822,8816,7888.2,29.2,0,9.0,0,0,route_first
+signoff_record,10,whole sign-off (--record),51822,8816,7888.2,29.2,0,9.0,0,0,route_first

@@ -51,12 +51,19 @@ Total power in the workload is 63.8 mW, of which the six register files take
 
 ## Status
 
-The block is not signed off. The whole sign-off run passed every check but
-`record`, which needs `runs/signoff.csv` and is written by a run with
-`--record`. One of the project's own checks is open and stands in
-`signoff/pending`: the Liberty views miss the block's own timing on the reset
-recovery arcs, pulse width and the minimum period of `clk`, while every data
-and clock-tree arc is within 3.3 ps.
+The block is not signed off. The sign-off command passed every check in both
+modes: the first whole run failed only `record`, since `runs/signoff.csv` did
+not exist yet, and the repeat with `--record` on the same database
+(`signoff_record`) ended in SIGNOFF PASS. One of the project's own checks is
+open and stands in `signoff/pending`: the Liberty views miss the block's own
+timing on the reset recovery arcs, pulse width and the minimum period of
+`clk`, while every data and clock-tree arc is within 3.3 ps.
+
+Closed: function (bench, gate simulation, coverage, mutants), equivalence and
+RTL comparison, crossings, setup and hold in both modes at SS, TT and FF,
+clocks, electrical rules, placement, routing, grid, power, IR drop, DRC and
+LVS as the command judges them for ASAP7, and seven of the eight own checks.
+Open: the Liberty views against the routed block.
 
 The RTL is frozen at commit `331bfbe`. Later changes to the RTL go through an
 ECO as the requirements describe.
