@@ -19,11 +19,11 @@ set plain [list \
 save_image -width 1200 {*}$plain \
   [file join $layout_dir place_detail.png]
 
-save_image -width 900 {*}$plain \
+save_image -width 600 {*}$plain \
   -display_option [list "Heat Maps/Placement Density" true] \
   [file join $layout_dir place_detail_density.png]
 
-save_image -width 900 {*}$plain \
+save_image -width 600 {*}$plain \
   -display_option {Instances/* false} \
   -display_option [list "Heat Maps/Estimated Congestion (RUDY)" true] \
   [file join $layout_dir place_detail_congestion.png]

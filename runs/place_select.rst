@@ -136,3 +136,14 @@ check passed but for its chain walk, which stops at the inverter pairs that
 setup repair puts on nets feeding scan inputs (``place_repair``). These are
 placement estimates with ideal clocks, and the register files rest on a
 typical-only view.
+
+6 Maps
+======
+
+The density and congestion maps of the placed block, as the flow builds it
+now (``make layout_picture``, ``flow/picture.tcl``), are kept beside this
+record as ``place_select_density.png`` and ``place_select_congestion.png``.
+The MAC channel between the memory columns is the densest region, without a
+hot spot, and the congestion estimate peaks only over the register files,
+whose obstructions block M1 to M4. Global routing of this placement had no
+overflow.
