@@ -145,5 +145,6 @@ now (``make layout_picture``, ``flow/picture.tcl``), are kept beside this
 record as ``place_select_density.png`` and ``place_select_congestion.png``.
 The MAC channel between the memory columns is the densest region, without a
 hot spot, and the congestion estimate peaks only over the register files,
-whose obstructions block M1 to M4. Global routing of this placement had no
-overflow.
+whose obstructions block M1 to M4. The routing stage's global route of the
+same placement reported no overflow (``route_first``), against the one M3
+track of the estimate above.
