@@ -27,6 +27,8 @@ module agc
   output logic                agc_ontime,
   output logic [2:0]          agc_slot,
   output logic [10:0]         agc_magnitude,
+  output logic [9:0]          agc_i,
+  output logic [9:0]          agc_q,
 
   output logic                out_valid,
   output logic                out_strobe,
@@ -145,6 +147,14 @@ module agc
     out_q      <= north_load ? level[1] : 10'd0;
   end
 
+  // The detector and the gain update read a copy of the sample, so the north
+  // port registers drive their pins alone and the chip's load on them stays
+  // out of the loop's timing.
+  always_ff @(posedge clk) begin
+    agc_i <= north_load ? level[0] : 10'd0;
+    agc_q <= north_load ? level[1] : 10'd0;
+  end
+
   // --------------------------------------------------------------------------
   // Gain update
   // --------------------------------------------------------------------------
@@ -156,8 +166,8 @@ module agc
   logic [2:0]         update_slot;
   logic signed [10:0] level_error;
 
-  assign wide_i        = $signed(out_i);
-  assign wide_q        = $signed(out_q);
+  assign wide_i        = $signed(agc_i);
+  assign wide_q        = $signed(agc_q);
   assign agc_magnitude = (wide_i < 0 ? -wide_i : wide_i) + (wide_q < 0 ? -wide_q : wide_q);
 
   always_ff @(posedge back_clk) begin

@@ -327,6 +327,8 @@ module chn
   logic                   agc_ontime;
   logic [2:0]             agc_slot;
   logic [10:0]            agc_magnitude;
+  logic [9:0]             agc_i;
+  logic [9:0]             agc_q;
 
   agc u_agc (
     .clk              (clk),
@@ -348,6 +350,8 @@ module chn
     .agc_ontime       (agc_ontime),
     .agc_slot         (agc_slot),
     .agc_magnitude    (agc_magnitude),
+    .agc_i            (agc_i),
+    .agc_q            (agc_q),
     .out_valid        (out_valid),
     .out_strobe       (out_strobe),
     .out_chan         (out_chan),
@@ -370,8 +374,8 @@ module chn
     .agc_first      (agc_first),
     .agc_ontime     (agc_ontime),
     .agc_slot       (agc_slot),
-    .out_i          (out_i),
-    .out_q          (out_q),
+    .agc_i          (agc_i),
+    .agc_q          (agc_q),
     .agc_magnitude  (agc_magnitude),
     .ted_interp     (ted_interp),
     .ted_first      (ted_first),

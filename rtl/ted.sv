@@ -12,8 +12,8 @@ module ted
   input  logic               agc_first,
   input  logic               agc_ontime,
   input  logic [2:0]         agc_slot,
-  input  logic [9:0]         out_i,
-  input  logic [9:0]         out_q,
+  input  logic [9:0]         agc_i,
+  input  logic [9:0]         agc_q,
   input  logic [10:0]        agc_magnitude,
 
   output logic               ted_interp,
@@ -61,8 +61,8 @@ module ted
   always_ff @(posedge back_clk) begin
     ontime_c4     <= agc_ontime;
     slot_c4       <= agc_slot;
-    diff_i_c4     <= agc_ontime ? previous_i - $signed(out_i) : 11'sd0;
-    diff_q_c4     <= agc_ontime ? previous_q - $signed(out_q) : 11'sd0;
+    diff_i_c4     <= agc_ontime ? previous_i - $signed(agc_i) : 11'sd0;
+    diff_q_c4     <= agc_ontime ? previous_q - $signed(agc_q) : 11'sd0;
     midpoint_i_c4 <= midpoint_sample[agc_slot][19:10];
     midpoint_q_c4 <= midpoint_sample[agc_slot][9:0];
     magnitude_c4  <= agc_magnitude;
@@ -79,9 +79,9 @@ module ted
         ontime_sample[s]   <= '0;
         midpoint_sample[s] <= '0;
       end else if (agc_interp & agc_ontime & here) begin
-        ontime_sample[s]   <= {out_i, out_q};
+        ontime_sample[s]   <= {agc_i, agc_q};
       end else if (agc_interp & here) begin
-        midpoint_sample[s] <= {out_i, out_q};
+        midpoint_sample[s] <= {agc_i, agc_q};
       end
     end
   end
