@@ -16,3 +16,7 @@ route,10,detailed route,51058,8816,7830.5,21,0,0.3,0,0,route_first
 eco,10,routed ECO,51822,8816,7888.2,21,0,8.9,0,0,route_first
 signoff_first,10,whole sign-off,51822,8816,7888.2,29.2,0,9.0,0,0,route_first
 signoff_record,10,whole sign-off (--record),51822,8816,7888.2,29.2,0,9.0,0,0,route_first
+freeze_place,10,detailed placement,47657,8837,,44.1,0,-9.9,,,route_freeze
+freeze_route,10,detailed route,51053,8837,7798.6,19.8,0,3.9,0,0,route_freeze
+freeze_eco,10,routed ECO,51786,8837,7854.9,19.8,0,9.7,0,0,route_freeze
+signoff_freeze,10,whole sign-off (--record),51786,8837,7854.9,24.5,0,9.1,0,0,route_freeze
