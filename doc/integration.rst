@@ -136,7 +136,7 @@ after that boundary is the first that uses the new settings (block
 specification, section 7.2). The first commit after a core reset does not wait
 for a boundary. As long as no frame has left the FFT since the reset, it is
 applied 3 to 4 ``clk`` cycles after the core has synchronized the request, and
-it sets the lane. A commit that is still pending when ``rst_n`` is released is
+it sets the lane. The instance takes no lane sample before that commit. A commit that is still pending when ``rst_n`` is released is
 applied in the first cycle after the reset. The chip can therefore configure
 an instance while its core reset is held, and release ``rst_n`` once
 ``COMMIT`` has been written.
@@ -202,8 +202,8 @@ Netlist        Verilog of the routed block, scan chains included
 SPEF           Parasitics of the routed block
 SDC            One for each mode (``func`` and ``shift``), with the port
                budgets of the block specification, section 12.2
-Liberty        SS, TT and FF, each within 10 ps of the routed block's own
-               timing on every arc
+Liberty        SS, TT and FF, written one corner a session (section 8 lists
+               the arcs that still differ from the block's own timing)
 =============  ================================================================
 
 The scan chains, their order and their inversion at every flop are described
@@ -212,9 +212,14 @@ in the block specification, section 11.
 8 Sign-off State
 ================
 
-The block is not signed off. The layout flow does not yet reach a routed
-block, so the clock tree, the detailed routing and the views of section 7 are
-still to come, and the row check has not been run. The views come from the
-flow once the routed layout exists. Until then every figure in the block
-specification that rests on placement, or on the memories' typical-only
-Liberty view, is an estimate.
+The block is not signed off. The sign-off command passed every check in both
+modes on the routed block of the frozen RTL, and the row check of four
+abutted instances passed (setup +561 ps at SS, hold +63 ps at FF on the seam
+paths). The Liberty views still differ from the block's own timing on two
+kinds of figure. The recovery arcs of ``rst_n`` and ``ring_rst_n`` are up to
+225 ps optimistic, because the view leaves out the synchronizers' clock
+latency, and the pulse width of ``clk`` is up to 23.9 ps pessimistic. Every
+period, setup, hold, clock-to-output and clock-tree arc is within 0.7 ps. The
+chip should time the two reset inputs by the block's own bound of one core
+period rather than by those arcs. Figures that rest on the memories'
+typical-only Liberty view (memory paths, power and IR drop) are estimates.
