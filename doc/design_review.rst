@@ -102,3 +102,82 @@ step that covers it. Bench runs are named by their plusargs.
        the IR analysis takes the Liberty power as it stands.
      - The sign-off IR check and the project's note of each macro's power from
        the power report (at least 2 mW).
+
+Second Review
+=============
+
+A second reading of the plan against the requirements found the five cases
+below. Each was given a directed test or assertion and run on the design, and
+the design was changed where the case held. The table keeps the result.
+
+.. list-table:: Second review findings
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Ring words alternated between header and data from the ring reset
+       on. A ring reset that ends between a header and its data word makes
+       the node take the data word as a header, and every later pair stays
+       shifted by one word. A reset that starts after a header has left
+       gives the next node a header with no data word.
+     - High
+     - A packet is two words in consecutive valid cycles after an idle
+       cycle. The node follows ``ring_in_valid`` through its reset, drops a
+       word that follows a header it did not take or a data word, and acts
+       only on a data word.
+     - ``+test=ring_reset`` (resets ending and starting inside a packet)
+       and ``+test=ring`` (back-to-back words, lone headers).
+   * - S2
+     - Commits waited for a frame boundary once one frame had left the FFT.
+       With the selected lane idle no boundary comes, the commit never
+       completes and every later write is refused, so the instance can never
+       move to its live lane.
+     - High
+     - A commit that finds no boundary within 1,024 ``clk`` cycles is
+       applied then, and restarts the engine.
+     - ``+test=lane`` (commits with the lane idle, one changing the lane and
+       one changing a slot, each completing within the wait limit, then the
+       new stream compared with the model from its start).
+   * - S3
+     - A ring reset clearing the request and the shadow registers at one edge
+       would let the core, which still sees the request for a few cycles,
+       copy cleared or changing settings at a frame boundary.
+     - High
+     - Already handled. The shadow registers clear one ``ring_clk`` cycle
+       after the request drops, longer than the core's synchronizer delay.
+       An RTL assertion checks that the shadow never clears while the core
+       still sees the request.
+     - ``+test=commit_reset`` (six ring resets with a commit pending, at
+       phases swept across the frame), and the assertion in every bench run
+       of the simulator with assertions in force.
+   * - S4
+     - After a lane change the history holds the old lane for
+       ``2 x TAPS - 1`` frames, and slots whose bin and enable are unchanged
+       keep their loop state, so the AGC and timing loop train on the wrong
+       sub-band. A slot moved to a new bin could also take the old bin's
+       last capture into its new window.
+     - High
+     - A lane change restarts the engine, the frame count and every slot,
+       and the warm-up repeats. A slot moved by a commit keeps its old state
+       through the sweep of the boundary frame and restarts on the next
+       frame, so its window holds only the new bin (this part already held).
+     - ``+test=lane`` (lane change in traffic, no output from the old lane
+       after the restart), the bit-exact commit candidates of ``+test=ring``,
+       and the model's check that every restarted slot equals a fresh slot on
+       the new bin.
+   * - S5
+     - The reset synchronizers asserted asynchronously into synchronous
+       resets and clock-gate enables, so a reset falling inside a setup
+       window could leave ``out_valid`` or ``ring_out_valid`` metastable
+       and registers could see the reset on different edges.
+     - Medium
+     - Both synchronizers are plain two-flop synchronizers for assertion and
+       release, and each reset must stay low for four cycles of its clock.
+     - ``+test=core_reset`` and ``+test=ring_reset`` with four-cycle pulses
+       off the clock edge, the four-state reset simulation, and the sign-off
+       crossing check.

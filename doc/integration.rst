@@ -72,11 +72,12 @@ other. In ``shift`` mode both run at 10 ns.
 ========
 
 Every instance has a core reset (``rst_n``) and a ring reset (``ring_rst_n``),
-both active low. Each is asserted asynchronously and released through a
-two-flop synchronizer, so its domain leaves reset at the second rising edge of
-its clock after the input goes high. The inputs need no timing relation to
-either clock. Either domain of any instance can be reset alone, with the
-outcome given in the table below.
+both active low. Each passes through a two-flop synchronizer for assertion and
+release, so its domain enters and leaves reset at the second rising edge of
+its clock after the input changes. The inputs need no timing relation to
+either clock, but each must stay low for at least four cycles of its clock
+while that clock runs. Either domain of any instance can be reset alone, with
+the outcome given in the table below.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -100,9 +101,16 @@ and stops its channels until its next commit, and because its shadow registers
 keep the last settings, a write of ``COMMIT`` alone restores them.
 
 A ring reset drops every word that reaches the instance while it lasts, so the
-packets for the instances east of it are lost as well, and the node starts
-again expecting a header. The ring master should therefore send no packet while
-any ring reset is held, and start again with a header. After a ring reset the
+packets for the instances east of it are lost as well. A packet cut by the
+start or the end of the reset is dropped whole, and the next packet after an
+idle cycle is taken as usual. The ring master should send no packet while any
+ring reset is held, and must send again every packet that does not return
+with its data word.
+
+A commit that changes the lane restarts the instance's engine, and so does a
+commit applied while the lane is idle (block specification, section 7.3). The
+instance then delivers no channel for the warm-up of ``2 x TAPS - 1`` frames
+after the first sample of the new lane. After a ring reset the
 shadow registers hold their reset values, so they must be written in full
 before the next ``COMMIT``, or the commit disables every slot. The outcome of a
 commit that meets a reset is given in the interface document (Bonnethead-CHN

@@ -131,9 +131,10 @@ outside its fields read as 0. ``COMMIT`` reads back bit 0 of the last
 returned with op 2, unless a commit is pending, in which case every write is
 refused with op 3.
 
-The first commit takes 3 to 4 ``clk`` cycles from the synchronized request to
-the copy when no frame has left the FFT since the core reset, and otherwise
-waits for the next frame boundary. Status is renewed at least every six
+A commit takes 3 to 4 ``clk`` cycles from the synchronized request to the
+copy when no frame has left the FFT since the core reset or the last engine
+restart. Otherwise it waits for the next frame boundary, or for 1,024 ``clk``
+cycles if none comes (block specification, section 7.2). Status is renewed at least every six
 ``ring_clk`` cycles, except in the first 63 ``clk`` cycles after a core
 reset, when the core holds its first snapshot back.
 
@@ -175,12 +176,32 @@ address or resource.
        acknowledged just before the reset whose request the ring had not yet
        dropped, which is applied a second time with the same values.
    * - Commit against a ring reset
-     - The ring reset drops the request at its first ``ring_clk`` edge and
-       clears the shadow registers one edge later, once the request is low.
+     - The ring reset drops the request at the first ``ring_clk`` edge at
+       which the ring domain is in reset, and clears the shadow registers one
+       edge later, once the request is low.
        A commit in flight is either applied whole with the values written
        before the reset or not at all. This relies on the ring period being
        longer than the core's synchronizer delay.
    * - Commit against a frame boundary
      - The settings copied at the boundary that ends frame ``g`` first govern
        frame ``g + 1``. Frame ``g`` is captured and swept entirely with the
-       settings before the commit.
+       settings before the commit, unless the commit restarts the engine, in
+       which case frame ``g`` is not swept.
+   * - Commit with no frame boundary
+     - A commit that finds no boundary within 1,024 ``clk`` cycles, because
+       the lane carries no samples, is applied then and restarts the engine.
+       A commit therefore always completes, whatever the lane carries.
+   * - Lane change against lane traffic
+     - The commit that changes the lane restarts the engine at its boundary.
+       The frame ending there is not swept, and samples of the old lane still
+       in the FIFO or the history never reach a slot. The first sample of
+       the new lane taken is the one on ``bus_in`` at the third rising edge of
+       ``clk`` after the applying edge.
+   * - Ring reset against a packet
+     - Words taken before the ring domain enters reset are executed and
+       passed on as usual. A packet cut by the start or the end of the reset
+       executes nothing, here or at any later node, and the first packet that
+       starts after the reset is taken whole.
+   * - Ring word against a packet's end
+     - A valid word right after a data word is dropped. A header with no data
+       word in the next cycle does nothing and returns to the master alone.
