@@ -443,8 +443,48 @@ def check_case(folder, coef, taps, rng):
             if name == status_run and len(set(result.flags[-33:])) != 1:
                 print(f"FAIL {folder.name}: lock flags change within the last 32 frames")
                 passed = False
+    if (folder / "range.hex").exists():
+        passed &= restart_isolation(folder.name, samples, writes, changes, range(first, last + 1), coef, taps)
+
     print(f"{'PASS' if passed else 'FAIL'} {folder.name}: {len(expected)} expectation files, "
           f"{len(histories)} pre-reset histories")
+    return passed
+
+
+def restart_isolation(name, samples, writes, changes, boundaries, coef, taps):
+    """A slot restarted at boundary g sees only its new bin, from frame g + 1 on.
+
+    Each restarted slot is rerun alone from a fresh state on the captures of
+    its new bin, and its outputs after g must equal those of the whole chain.
+    """
+    x_re, x_im = chn.fft64(*chn.fft_input(*chn.filter_bank(samples, coef, taps)))
+    shadow = dict(chn.REGISTER_RESET)
+    chn.apply_writes(shadow, writes)
+    before = chn.Settings(shadow)
+    chn.apply_writes(shadow, changes)
+    after = chn.Settings(shadow)
+    moved = [slot for slot in range(chn.SLOTS) if after.enable[slot]
+             and (after.bin[slot] != before.bin[slot] or not before.enable[slot])]
+    if not moved:
+        print(f"FAIL {name}: the second commit restarts no enabled slot")
+        return False
+
+    passed = True
+    for boundary in boundaries:
+        result = chn.run(samples, [(-1, writes), (boundary, changes)], coef, taps)
+        for slot in moved:
+            fresh = chn.Slot(after.gain0)
+            alone = []
+            for frame in range(boundary + 1, x_re.shape[0]):
+                value = chn.capture(x_re, x_im, frame, after.bin[slot])
+                output = fresh.sweep(*value, after, slot)
+                if output is not None:
+                    alone.append((frame, slot, after.chan[slot], int(output[2]), output[0], output[1]))
+            chain = [row for row in result.outputs if row[1] == slot and row[0] > boundary]
+            if chain != alone or not chain:
+                print(f"FAIL {name}: slot {slot} after boundary {boundary} differs from a fresh start on bin {after.bin[slot]}")
+                passed = False
+    print(f"{'PASS' if passed else 'FAIL'} {name}: slots {moved} restart clean at {len(boundaries)} boundaries")
     return passed
 
 

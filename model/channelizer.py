@@ -330,6 +330,7 @@ class Slot:
 class Result:
     def __init__(self):
         self.outputs = []
+        self.restart_frame = None
         self.locked = 0
         self.gains = [0] * SLOTS
         self.flags = []
@@ -354,6 +355,11 @@ def run(samples, commits, coef, taps, history=None, trace=False):
     -1 stands for a commit that lands before any frame has left the FFT and
     so applies from frame 0. With trace set, the result also holds the lock
     flags after every frame and a row for every on-time interpolant.
+
+    A later commit that changes the lane restarts the engine at its boundary.
+    The run then ends without sweeping frame g, and restart_frame holds g.
+    The new lane's samples are a new run whose first commit holds every
+    write so far.
     """
     y_re, y_im = filter_bank(samples, coef, taps, history)
     x_re, x_im = fft64(*fft_input(y_re, y_im))
@@ -369,6 +375,16 @@ def run(samples, commits, coef, taps, history=None, trace=False):
 
     result = Result()
     for frame in range(frames):
+
+        # Engine restart at the end of this frame
+        lane = active.lane
+        for writes in pending.get(frame, []):
+            image = dict(shadow)
+            apply_writes(image, writes)
+            lane = Settings(image).lane
+        if frame >= 0 and pending.get(frame) and lane != active.lane:
+            result.restart_frame = frame
+            break
 
         # Commit at the previous boundary
         for writes in pending.get(frame - 1, []):

@@ -19,9 +19,11 @@ module cfg_cdc
 
   input  logic                clk,
   input  logic                rst_core,
+  input  logic                rst_engine,
   input  logic                frame_boundary,
   output logic                commit_sample,
   output logic                commit_apply,
+  output logic                commit_late,
 
   input  logic                overflow,
   input  logic [SLOTS-1:0]    locked,
@@ -76,16 +78,32 @@ module cfg_cdc
     commit_armed <= commit_sample;
   end
 
-  // Until the first boundary after a core reset a commit applies at once, so
-  // that the first commit can select the lane before frames flow.
+  // Until the first boundary after a core reset or an engine restart a
+  // commit applies at once, so that the first commit can select the lane
+  // before frames flow.
   always_ff @(posedge clk) begin
-    if (rst_core)
+    if (rst_engine)
       boundary_seen <= 1'b0;
     else if (frame_boundary)
       boundary_seen <= 1'b1;
   end
 
-  assign commit_apply = (frame_boundary | ~boundary_seen) & commit_armed & commit_sample & ~rst_core;
+  // Wait limit. An idle lane brings no boundary, so a commit that has waited
+  // 1,024 cycles is applied without one.
+  logic [9:0] wait_count;
+  logic       wait_over;
+
+  assign wait_over = &wait_count;
+
+  always_ff @(posedge clk) begin
+    if (rst_core | ~commit_armed)
+      wait_count <= '0;
+    else if (~wait_over)
+      wait_count <= wait_count + 10'd1;
+  end
+
+  assign commit_apply = (frame_boundary | ~boundary_seen | wait_over) & commit_armed & commit_sample & ~rst_core;
+  assign commit_late  = boundary_seen & ~frame_boundary;
 
   always_ff @(posedge clk) begin
     if (rst_core)

@@ -25,6 +25,7 @@ module cfg_regs
   input  logic                rst_core,
   input  logic                commit_sample,
   input  logic                commit_apply,
+  input  logic                commit_late,
 
   output logic [SLOTS-1:0]    act_enable,
   output logic [SLOTS*6-1:0]  act_bin,
@@ -39,6 +40,7 @@ module cfg_regs
   output logic [15:0]         act_lock_thr,
   output logic                act_configured,
   output logic [SLOTS-1:0]    restart_mask,
+  output logic                engine_restart,
   output logic                clr_overflow
 );
 
@@ -87,6 +89,9 @@ module cfg_regs
   logic shadow_clear;
 
   assign shadow_clear = rst_ring & ~commit_pending;
+
+  assert property (@(posedge ring_clk) disable iff (rst_core !== 1'b0)
+    shadow_clear |-> !commit_sample);
 
   // Slot registers
   logic [11:0] slot_cfg  [SLOTS];
@@ -278,6 +283,7 @@ module cfg_regs
   logic [SLOTS-1:0] slot_changed;
   logic [SLOTS-1:0] restart_hold;
   logic             clear_hold;
+  logic             lane_hold;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -289,10 +295,29 @@ module cfg_regs
     if (commit_sample) begin
       restart_hold <= slot_changed;
       clear_hold   <= commit_clear;
+      lane_hold    <= lane != act_lane;
     end
   end
 
   assign restart_mask = restart_hold;
   assign clr_overflow = commit_apply & clear_hold;
+
+  // Engine restart
+  // A new lane leaves the old lane's samples in the history, and a commit
+  // applied without a boundary may cut a frame inside the FFT. Either one
+  // restarts the engine for three cycles, except for the first commit after a
+  // core reset, which finds the engine empty.
+  logic [1:0] restart_count;
+
+  always_ff @(posedge clk) begin
+    if (rst_core)
+      restart_count <= 2'd0;
+    else if (commit_apply & act_configured & (lane_hold | commit_late))
+      restart_count <= 2'd3;
+    else if (restart_count != 2'd0)
+      restart_count <= restart_count - 2'd1;
+  end
+
+  assign engine_restart = restart_count != 2'd0;
 
 endmodule

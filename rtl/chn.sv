@@ -50,6 +50,14 @@ module chn
   assign rst_core = ~rst_core_n;
   assign rst_ring = ~rst_ring_n;
 
+  // The engine and the slots also restart when a commit changes the lane or
+  // is applied without a frame boundary. Configuration and status keep
+  // rst_core alone.
+  logic engine_restart;
+  logic rst_engine;
+
+  assign rst_engine = rst_core | engine_restart;
+
   // Active configuration, core domain
   logic [SLOTS-1:0]       act_enable;
   logic [SLOTS*6-1:0]     act_bin;
@@ -64,6 +72,7 @@ module chn
   logic [15:0]            act_lock_thr;
   logic                   act_configured;
   logic                   commit_apply;
+  logic                   commit_late;
   logic [SLOTS-1:0]       restart_mask;
   logic                   clr_overflow;
   logic                   frame_boundary;
@@ -99,6 +108,7 @@ module chn
   in_fifo u_fifo (
     .clk          (clk),
     .rst          (rst_core),
+    .flush        (engine_restart),
     .clr_overflow (clr_overflow),
     .push         (lane_push),
     .push_data    (lane_data),
@@ -114,7 +124,7 @@ module chn
 
   clk_gate u_eng_gate (
     .clk     (clk),
-    .en      (eng_adv | rst_core),
+    .en      (eng_adv | rst_engine),
     .test_en (scan_en),
     .gclk    (eng_clk)
   );
@@ -128,7 +138,7 @@ module chn
   pfb_hist u_hist (
     .clk         (clk),
     .eng_clk     (eng_clk),
-    .rst         (rst_core),
+    .rst         (rst_engine),
     .fifo_valid  (fifo_valid),
     .fifo_data   (fifo_data),
     .fifo_pop    (fifo_pop),
@@ -151,7 +161,7 @@ module chn
 
   pfb_mac u_mac (
     .clk       (eng_clk),
-    .rst       (rst_core),
+    .rst       (rst_engine),
     .in_first  (tap_first),
     .taps      (tap_data),
     .coef      (coef),
@@ -168,7 +178,7 @@ module chn
 
   fft64 u_fft (
     .clk       (eng_clk),
-    .rst       (rst_core),
+    .rst       (rst_engine),
     .in_first  (fir_first),
     .in_re     (fir_re),
     .in_im     (fir_im),
@@ -188,21 +198,21 @@ module chn
 
   clk_gate u_frame_gate (
     .clk     (clk),
-    .en      (frame_boundary | rst_core),
+    .en      (frame_boundary | rst_engine),
     .test_en (scan_en),
     .gclk    (frame_clk)
   );
 
   clk_gate u_back_gate (
     .clk     (clk),
-    .en      (sweep_busy | frame_boundary | (|restart) | rst_core),
+    .en      (sweep_busy | frame_boundary | (|restart) | rst_engine),
     .test_en (scan_en),
     .gclk    (back_clk)
   );
 
   clk_gate u_window_gate (
     .clk     (clk),
-    .en      (sweep_active | rst_core),
+    .en      (sweep_active | rst_engine),
     .test_en (scan_en),
     .gclk    (window_clk)
   );
@@ -223,7 +233,7 @@ module chn
     .clk              (clk),
     .eng_clk          (eng_clk),
     .frame_clk        (frame_clk),
-    .rst_core         (rst_core),
+    .rst_core         (rst_engine),
     .eng_adv          (eng_adv),
     .fft_valid        (fft_valid),
     .fft_pos          (fft_pos),
@@ -277,7 +287,7 @@ module chn
   nco u_nco (
     .clk           (clk),
     .back_clk      (back_clk),
-    .rst_core      (rst_core),
+    .rst_core      (rst_engine),
     .sweep_start   (sweep_start),
     .restart       (restart),
     .sweep_enable  (sweep_enable),
@@ -304,7 +314,7 @@ module chn
   farrow u_farrow (
     .back_clk      (back_clk),
     .window_clk    (window_clk),
-    .rst_core      (rst_core),
+    .rst_core      (rst_engine),
     .sample_valid  (sample_valid),
     .sample_select (sample_select),
     .hold          (hold),
@@ -333,7 +343,7 @@ module chn
   agc u_agc (
     .clk              (clk),
     .back_clk         (back_clk),
-    .rst_core         (rst_core),
+    .rst_core         (rst_engine),
     .restart          (restart),
     .act_agc_gain0    (act_agc_gain0),
     .sweep_chan       (sweep_chan),
@@ -369,7 +379,7 @@ module chn
 
   ted u_ted (
     .back_clk       (back_clk),
-    .rst_core       (rst_core),
+    .rst_core       (rst_engine),
     .agc_interp     (agc_interp),
     .agc_first      (agc_first),
     .agc_ontime     (agc_ontime),
@@ -388,7 +398,7 @@ module chn
   // Loop filter and lock
   loop_filter u_loop (
     .back_clk       (back_clk),
-    .rst_core       (rst_core),
+    .rst_core       (rst_engine),
     .restart        (restart),
     .sweep_kp_shift (sweep_kp_shift),
     .sweep_ki_shift (sweep_ki_shift),
@@ -451,6 +461,7 @@ module chn
     .rst_core        (rst_core),
     .commit_sample   (commit_sample),
     .commit_apply    (commit_apply),
+    .commit_late     (commit_late),
     .act_enable      (act_enable),
     .act_bin         (act_bin),
     .act_chan        (act_chan),
@@ -464,6 +475,7 @@ module chn
     .act_lock_thr    (act_lock_thr),
     .act_configured  (act_configured),
     .restart_mask    (restart_mask),
+    .engine_restart  (engine_restart),
     .clr_overflow    (clr_overflow)
   );
 
@@ -479,9 +491,11 @@ module chn
     .status_gain     (status_gain),
     .clk             (clk),
     .rst_core        (rst_core),
+    .rst_engine      (rst_engine),
     .frame_boundary  (frame_boundary),
     .commit_sample   (commit_sample),
     .commit_apply    (commit_apply),
+    .commit_late     (commit_late),
     .overflow        (overflow),
     .locked          (locked),
     .gain            (gain)

@@ -7,6 +7,7 @@ module in_fifo
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        flush,
   input  logic        clr_overflow,
   input  logic        push,
   input  logic [23:0] push_data,
@@ -32,7 +33,7 @@ module in_fifo
 
   // A sample that meets a full FIFO is dropped, even if a pop frees an
   // entry in the same cycle.
-  assign accept = push & ~full & ~rst;
+  assign accept = push & ~full & ~rst & ~flush;
   assign take   = pop & head_valid;
 
   // Storage
@@ -44,7 +45,7 @@ module in_fifo
 
   // Pointers and level
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | flush) begin
       write_ptr <= '0;
       read_ptr  <= '0;
       level     <= '0;
@@ -55,11 +56,12 @@ module in_fifo
     end
   end
 
-  // Sticky overflow. A drop in the cycle of a clear is kept.
+  // Sticky overflow. A drop in the cycle of a clear is kept, and a flush
+  // leaves the flag as it is.
   always_ff @(posedge clk) begin
     if (rst) begin
       overflow <= 1'b0;
-    end else if (push && full) begin
+    end else if (push && full && !flush) begin
       overflow <= 1'b1;
     end else if (clr_overflow) begin
       overflow <= 1'b0;

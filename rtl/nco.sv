@@ -77,7 +77,7 @@ module nco
   assign sample_slot  = sweep_count[2:0];
   assign sample_valid = |(sample_select & sweep_enable);
 
-  a_select: assert property (@(posedge clk) disable iff (rst_core)
+  a_select: assert property (@(posedge clk) disable iff (rst_core !== 1'b0)
     sample_select == ((sweep_count < SLOTS) ? SLOTS'(1) << sweep_count[2:0] : SLOTS'(0)));
 
   // --------------------------------------------------------------------------
@@ -189,10 +189,10 @@ module nco
   assign phase_sum  = $signed({1'b0, phase_base}) + $signed(loop_adjust);
   assign phase_next = phase_sum[19] ? 18'd0 : phase_sum[17:0];
 
-  a_base_current: assert property (@(posedge clk) disable iff (rst_core)
+  a_base_current: assert property (@(posedge clk) disable iff (rst_core !== 1'b0)
     loop_interp |-> phase_base == {1'b0, phase[loop_slot]} + {3'b000, sweep_step[16*loop_slot +: 16]});
 
-  a_write_select: assert property (@(posedge clk) disable iff (rst_core)
+  a_write_select: assert property (@(posedge clk) disable iff (rst_core !== 1'b0)
     write_select == (loop_interp ? SLOTS'(1) << loop_slot : SLOTS'(0)));
 
   // Slot state
@@ -224,7 +224,7 @@ module nco
     // Loop budget. The interpolant is sampled one edge after the Farrow
     // output loads, so its phase write is due within seven more edges. A reset
     // in between flushes it.
-    a_loop_budget: assert property (@(posedge clk) disable iff (rst_core)
+    a_loop_budget: assert property (@(posedge clk) disable iff (rst_core !== 1'b0)
       $past(farrow_interp && farrow_slot == s, 7) |-> (loop_interp && loop_slot == s)
                                                    || $past(loop_interp && loop_slot == s || rst_core, 1)
                                                    || $past(loop_interp && loop_slot == s || rst_core, 2)
@@ -234,16 +234,16 @@ module nco
                                                    || $past(loop_interp && loop_slot == s || rst_core, 6)
                                                    || $past(loop_interp && loop_slot == s || rst_core, 7));
 
-    a_one_write: assert property (@(posedge clk) disable iff (rst_core)
+    a_one_write: assert property (@(posedge clk) disable iff (rst_core !== 1'b0)
       !(decide_here && write_here));
   end
 
   // Every phase write falls inside the sweep, and the sweep has ended by the
   // next frame boundary
-  a_write_open: assert property (@(posedge clk) disable iff (rst_core)
+  a_write_open: assert property (@(posedge clk) disable iff (rst_core !== 1'b0)
     loop_interp |-> sweep_busy);
 
-  a_idle_at_boundary: assert property (@(posedge clk) disable iff (rst_core)
+  a_idle_at_boundary: assert property (@(posedge clk) disable iff (rst_core !== 1'b0)
     sweep_start || (|restart) |-> !sweep_busy);
 
 endmodule

@@ -152,7 +152,7 @@ module pfb_hist
 
   // The engine clock reads on every edge, so a write to the word being
   // read would return unknown data.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(eng_adv && mem_write_en != '0 && mem_write_word == read_word));
 
   // ==========================================================================

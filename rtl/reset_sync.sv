@@ -1,5 +1,5 @@
 // ============================================================================
-// reset_sync.sv: asynchronous assert, synchronous release
+// reset_sync.sv: two-flop reset synchronizer
 // ============================================================================
 
 module reset_sync (
@@ -8,16 +8,13 @@ module reset_sync (
   output logic rst_n_o
 );
 
+  // Assertion is synchronized as well as release, because every user of the
+  // output is a synchronous reset or a clock-gate enable.
   logic meta;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      meta    <= 1'b0;
-      rst_n_o <= 1'b0;
-    end else begin
-      meta    <= 1'b1;
-      rst_n_o <= meta;
-    end
+  always_ff @(posedge clk) begin
+    meta    <= rst_n;
+    rst_n_o <= meta;
   end
 
 endmodule

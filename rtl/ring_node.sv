@@ -36,21 +36,31 @@ module ring_node (
   end
 
   // ==========================================================================
-  // Word framing
+  // Packet framing
   // ==========================================================================
 
-  // The west registers have no reset, so nothing sits between pin and flop.
-  // A word they capture while the ring is still in reset is dropped here.
+  // A header is the first valid word after an idle cycle, and its data word
+  // must follow at once. The valid history runs through a ring reset, so a
+  // packet cut by the reset is dropped rather than read out of step.
+  logic valid_before;
+  logic header_taken;
+  logic take_header;
+  logic take_data;
   logic accept;
-  logic data_phase;
 
-  assign accept = west_valid & ~rst_ring;
+  always_ff @(posedge ring_clk) begin
+    valid_before <= west_valid;
+  end
+
+  assign take_header = west_valid & ~valid_before & ~rst_ring;
+  assign take_data   = west_valid & valid_before & header_taken & ~rst_ring;
+  assign accept      = take_header | take_data;
 
   always_ff @(posedge ring_clk) begin
     if (rst_ring)
-      data_phase <= 1'b0;
-    else if (accept)
-      data_phase <= ~data_phase;
+      header_taken <= 1'b0;
+    else
+      header_taken <= take_header;
   end
 
   // ==========================================================================
@@ -84,14 +94,12 @@ module ring_node (
   end
 
   // Decision at the header
-  // The data word follows the decision taken at its header, however late it
-  // comes. Only this packet's own COMMIT can raise the request in between.
   logic       pending_read;
   logic       pending_write;
   logic [7:0] pending_address;
 
   always_ff @(posedge ring_clk) begin
-    if (accept & ~data_phase) begin
+    if (take_header) begin
       pending_read    <= here & (op == OP_READ);
       pending_write   <= here & (op == OP_WRITE) & ~commit_busy;
       pending_address <= address;
@@ -102,7 +110,7 @@ module ring_node (
   // Register access
   // ==========================================================================
 
-  assign reg_write      = accept & data_phase & pending_write;
+  assign reg_write      = take_data & pending_write;
   assign reg_address    = pending_address;
   assign reg_write_data = west_data;
 
@@ -115,7 +123,7 @@ module ring_node (
 
   always_ff @(posedge ring_clk) begin
     east_valid <= accept;
-    if (~data_phase)
+    if (take_header)
       east_data <= header_out;
     else if (pending_read)
       east_data <= reg_read_data;
