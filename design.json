@@ -53,7 +53,9 @@
       "+test=ring_reset",
       "+test=ring",
       "+test=same_bin",
-      "+test=gates"
+      "+test=gates",
+      "+test=lane",
+      "+test=commit_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -232,28 +232,30 @@ module chn_tb;
   localparam int FEED_RASTER6 = 1;
   localparam int FEED_BURST   = 2;
 
-  bit          core_reset_req = 1'b1;
-  int          core_high     = 0;
-  bit          lane_open     = 1'b0;
-  bit          feed_enable   = 1'b0;
-  int          feed_pattern  = FEED_FULL;
-  int          feed_index    = 0;
-  int          feed_end      = 0;
-  bit          feed_phase    = 1'b0;
-  real         feed_credit   = 0.0;
-  logic [3:0]  sample_lanes  = 4'b0001;
-  logic [1:0]  active_lane   = 2'd0;
-  logic [1:0]  commit_lane   = 2'd0;
-  bit          commit_open   = 1'b0;
-  bit          lane_doubt    = 1'b0;
-  logic [1:0]  doubt_lane    = 2'd0;
-  bit          lane_garbage  = 1'b1;
-  longint      feed_first    = 0;
-  longint      feed_last     = 0;
-  longint      feed_total    = 0;
+  bit          core_reset_req  = 1'b1;
+  bit          core_reset_hand = 1'b0;
+  int          core_high       = 0;
+  bit          lane_open       = 1'b0;
+  bit          feed_enable     = 1'b0;
+  int          feed_pattern    = FEED_FULL;
+  int          feed_index      = 0;
+  int          feed_end        = 0;
+  bit          feed_phase      = 1'b0;
+  real         feed_credit     = 0.0;
+  logic [3:0]  sample_lanes    = 4'b0001;
+  logic [3:0]  lane_idle       = 4'b0000;
+  logic [1:0]  active_lane     = 2'd0;
+  logic [1:0]  commit_lane     = 2'd0;
+  bit          commit_open     = 1'b0;
+  bit          lane_garbage    = 1'b1;
+  longint      feed_first      = 0;
+  longint      feed_last       = 0;
+  longint      feed_total      = 0;
 
   // All core-side inputs change on the falling edge, so the rising edge sees
-  // them settled and the reset synchronizer count is exact.
+  // them settled and the reset synchronizer count is exact. A reset pulse
+  // placed by hand moves rst_n inside the high phase of clk, so the falling
+  // edge still sees what the next rising edge will see.
   //
   // After a core reset the lane opens at the third rising edge with rst_n high
   // if a commit was pending through the reset, or else once a commit is seen
@@ -265,7 +267,8 @@ module chn_tb;
     bit          garbage;
     bit          present;
 
-    rst_n = !core_reset_req;
+    if (!core_reset_hand)
+      rst_n = !core_reset_req;
     if (!rst_n) begin
       core_high = 0;
       lane_open = 1'b0;
@@ -305,7 +308,7 @@ module chn_tb;
         word[25 * lane + 24] = lane_garbage;
       else if (sample_lanes[lane] && present)
         word[25 * lane +: 25] = {1'b1, input_mem[feed_index]};
-      else if (sample_lanes[lane])
+      else if (sample_lanes[lane] || lane_idle[lane])
         word[25 * lane + 24] = 1'b0;
     end
 
@@ -350,9 +353,9 @@ module chn_tb;
   localparam int NORTH_RECORD = 1;
   localparam int NORTH_IGNORE = 2;
 
-  logic [99:0] bus_seen [2];
+  logic [99:0] bus_seen       [2];
+  bit          core_high_seen [3] = '{1'b1, 1'b1, 1'b1};
   int          core_low_edges = 0;
-  bit          core_low_last  = 1'b0;
   bit          north_armed    = 1'b0;
   bit          zero_armed     = 1'b0;
   int          north_mode     = NORTH_STREAM;
@@ -433,23 +436,27 @@ module chn_tb;
     bus_seen[1] = bus_seen[0];
     bus_seen[0] = bus_in;
 
-    // North outputs
+    // North outputs. The output registers clear at the third edge with rst_n
+    // low and stay clear through the edge that releases the domain, so the
+    // value seen here is forced low whenever rst_n was low three edges ago.
+    north_armed = north_armed || !core_high_seen[2];
     if (north_armed) begin
-      if (core_low_last && out_valid)
-        fail("out_valid high during core reset");
-      if (out_valid === 1'b1)
-        north_output({out_chan, out_strobe, out_i, out_q}, cycle);
-      else if (out_valid !== 1'b0)
+      if (out_valid !== 1'b0 && out_valid !== 1'b1)
         fail("out_valid is unknown");
+      else if (!core_high_seen[2] && out_valid)
+        fail("out_valid high from the third edge of a core reset");
+      else if (out_valid)
+        north_output({out_chan, out_strobe, out_i, out_q}, cycle);
       else if (zero_armed && {out_strobe, out_chan, out_i, out_q} !== '0)
         fail($sformatf("north outputs not zero while out_valid is low: %s",
                        output_text({out_chan, out_strobe, out_i, out_q})));
     end
 
-    core_low_last  = !rst_n;
-    core_low_edges = rst_n ? core_low_edges : core_low_edges + 1;
-    north_armed    = north_armed || core_low_edges >= 4;
-    zero_armed     = zero_armed || core_low_edges >= 8;
+    core_high_seen[2] = core_high_seen[1];
+    core_high_seen[1] = core_high_seen[0];
+    core_high_seen[0] = rst_n;
+    core_low_edges    = rst_n ? core_low_edges : core_low_edges + 1;
+    zero_armed        = zero_armed || core_low_edges >= 8;
   end
 
   function automatic void stream_restart();
@@ -488,6 +495,14 @@ module chn_tb;
                      feed_index / 32));
   endfunction
 
+  // Outputs of the old stream must stop at the end of a frame.
+  function automatic void frame_end_check(string why);
+    if (stream_index > 0 && stream_index < expect_count
+        && expect_frame(expect_mem[stream_index]) == expect_frame(expect_mem[stream_index - 1]))
+      fail($sformatf("%s: outputs stopped inside frame %0d, after %0d of its slots", why,
+                     expect_frame(expect_mem[stream_index]), expect_slot(expect_mem[stream_index])));
+  endfunction
+
   // Recorded outputs against a list
   function automatic bit record_matches(bit from_other);
     int          due;
@@ -522,12 +537,16 @@ module chn_tb;
 
   // The outputs must equal the expectation of one boundary in the range, or
   // with_old that of the old settings, since a ring reset may drop the commit.
+  // candidate_frame keeps the last boundary matched, or -1 for the old ones.
+  int candidate_frame = -1;
+
   task automatic check_candidates(bit with_old);
     int    match_count;
     string names;
 
-    match_count = 0;
-    names       = "";
+    match_count     = 0;
+    names           = "";
+    candidate_frame = -1;
     if (with_old && record_matches(1'b0)) begin
       match_count++;
       names = " old settings";
@@ -536,7 +555,8 @@ module chn_tb;
       other_count = load_expect($sformatf("%sexpect_g%03d.hex", case_dir, frame), 1'b1);
       if (record_matches(1'b1)) begin
         match_count++;
-        names = {names, $sformatf(" boundary %0d", frame)};
+        names           = {names, $sformatf(" boundary %0d", frame)};
+        candidate_frame = frame;
       end
     end
     if (match_count == 0)
@@ -661,32 +681,56 @@ module chn_tb;
 
   localparam int RESPONSE_SIZE = 4096;
 
-  bit          ring_reset_req = 1'b1;
-  int          ring_high      = 0;
-  logic [15:0] ring_words [$];
-  int          ring_gaps  [$];
-  int          ring_posted    = 0;
+  typedef struct {
+    bit          reset_low;
+    bit          valid;
+    logic [15:0] data;
+  } ring_step_t;
 
+  bit          ring_reset_req  = 1'b1;
+  bit          ring_reset_hand = 1'b0;
+  int          ring_high       = 0;
+  int          ring_quiet      = 0;
+  logic [15:0] ring_words  [$];
+  int          ring_gaps   [$];
+  ring_step_t  ring_script [$];
+  int          ring_posted     = 0;
+
+  // Each queued word carries the idle cycles that must come before it. A word
+  // with no gap continues the run of the word before it and goes out even if
+  // a ring reset has begun, so that no half packet stays queued. A word with
+  // a gap starts a run and waits until the ring accepts. While the ring is
+  // held the driver sends junk, and leaves the cycle before the first
+  // accepted edge idle so that a packet can start at that edge. A script,
+  // when queued, sets the reset and the word of each cycle exactly.
   always @(negedge ring_clk) begin : ring_drive
-    bit accept;
+    ring_step_t step;
 
-    ring_rst_n = !ring_reset_req;
-    ring_high  = ring_rst_n ? ((ring_high < 2) ? ring_high + 1 : 2) : 0;
-    accept     = (ring_high == 2);
-
-    ring_in_data  = 16'($urandom);
-    ring_in_valid = 1'b0;
-    if (!accept) begin
-      ring_in_valid = 1'b1;
-    end else if (ring_words.size() > 0) begin
-      if (ring_gaps[0] > 0) begin
-        ring_gaps[0]--;
-      end else begin
+    if (ring_script.size() > 0) begin
+      step          = ring_script.pop_front();
+      ring_rst_n    = !step.reset_low;
+      ring_in_valid = step.valid;
+      ring_in_data  = step.data;
+      ring_high     = ring_rst_n ? ((ring_high < 2) ? ring_high + 1 : 2) : 0;
+    end else begin
+      if (!ring_reset_hand)
+        ring_rst_n = !ring_reset_req;
+      ring_high     = ring_rst_n ? ((ring_high < 2) ? ring_high + 1 : 2) : 0;
+      ring_in_data  = 16'($urandom);
+      ring_in_valid = 1'b0;
+      if (ring_words.size() > 0 && ring_gaps[0] == 0) begin
+        ring_in_valid = 1'b1;
+        ring_in_data  = ring_words.pop_front();
+        void'(ring_gaps.pop_front());
+      end else if (ring_high == 0) begin
+        ring_in_valid = 1'($urandom);
+      end else if (ring_high == 2 && ring_words.size() > 0 && ring_quiet >= ring_gaps[0]) begin
         ring_in_valid = 1'b1;
         ring_in_data  = ring_words.pop_front();
         void'(ring_gaps.pop_front());
       end
     end
+    ring_quiet = ring_in_valid ? 0 : ring_quiet + 1;
   end
 
   // --------------------------------------------------------------------------
@@ -694,14 +738,21 @@ module chn_tb;
   // --------------------------------------------------------------------------
 
   // Ring model
+  localparam int WORD_NONE   = 0;
+  localparam int WORD_HEADER = 1;
+  localparam int WORD_DATA   = 2;
+  localparam int WORD_DROP   = 3;
+
   bit          ring_stage_valid  [2];
   bit          ring_stage_header [2];
   logic [15:0] ring_stage_word   [2];
-  bit          ring_low_last    = 1'b1;
-  int          ring_low_edges   = 0;
+  bit          ring_high_seen    [3] = '{1'b1, 1'b1, 1'b1};
   bit          ring_armed       = 1'b0;
-  int          ring_in_high     = 0;
-  bit          ring_next_data   = 1'b0;
+  bit          ring_last_valid  = 1'b0;
+  int          ring_last_kind   = WORD_NONE;
+  int          lone_count       = 0;
+  int          drop_count       = 0;
+  logic [15:0] lone_last        = '0;
 
   logic [15:0] shadow_model [SHADOW_COUNT];
   bit          commit_pending = 1'b0;
@@ -794,67 +845,87 @@ module chn_tb;
     response_count++;
   endfunction
 
+  // The node takes a word only if ring_rst_n was high at the edge before, so
+  // the word at the first edge of a reset is still taken and the first one
+  // after it is the word at the second edge with ring_rst_n high. Framing
+  // follows ring_in_valid at every edge, in reset or not: the first valid
+  // word after an idle cycle is a header, the word right after a header that
+  // was taken is its data, and every other valid word is dropped.
   always @(posedge ring_clk) begin : ring_check
-    bit accepted;
+    int kind;
 
-    // Output of the word accepted two edges ago, unless a reset came between
+    // Output of the word taken two edges ago. The output register clears at
+    // the third edge of a reset, so it must be low whenever ring_rst_n was
+    // low three edges ago.
+    ring_armed = ring_armed || !ring_high_seen[2];
     if (ring_armed) begin
-      if (ring_low_last && ring_out_valid)
-        fail("ring_out_valid high during ring reset");
+      if (packet_open && !(ring_stage_valid[1] && !ring_stage_header[1])) begin
+        lone_count++;
+        lone_last   = packet_out_header;
+        packet_open = 1'b0;
+      end
       if (ring_out_valid !== 1'b0 && ring_out_valid !== 1'b1)
         fail("ring_out_valid is unknown");
-      if (!ring_low_last) begin
-        if (ring_stage_valid[1] && !ring_out_valid)
-          fail($sformatf("ring word %04h did not leave two cycles after it entered", ring_stage_word[1]));
-        if (!ring_stage_valid[1] && ring_out_valid)
-          fail($sformatf("ring word %04h left with no word entering two cycles before", ring_out_data));
-        if (ring_stage_valid[1] && ring_out_valid) begin
-          if (ring_stage_header[1])
-            ring_header_out(ring_stage_word[1], ring_out_data);
-          else
-            ring_data_out(ring_stage_word[1], ring_out_data);
-        end
-      end
+      else if (!ring_high_seen[2] && ring_out_valid)
+        fail("ring_out_valid high from the third edge of a ring reset");
+      else if (ring_stage_valid[1] && !ring_out_valid)
+        fail($sformatf("ring word %04h did not leave two cycles after it entered", ring_stage_word[1]));
+      else if (!ring_stage_valid[1] && ring_out_valid)
+        fail($sformatf("ring word %04h left with no word taken two cycles before", ring_out_data));
+      else if (ring_out_valid && ring_stage_header[1])
+        ring_header_out(ring_stage_word[1], ring_out_data);
+      else if (ring_out_valid)
+        ring_data_out(ring_stage_word[1], ring_out_data);
     end
 
-    // Ring reset
-    if (!ring_rst_n) begin
-      ring_stage_valid[0] = 1'b0;
-      ring_next_data      = 1'b0;
-      packet_open         = 1'b0;
-      commit_bit          = 1'b0;
-      shadow_clear();
+    // Framing of the word at this edge
+    kind = WORD_NONE;
+    if (ring_in_valid === 1'b1) begin
+      if (!ring_last_valid)
+        kind = ring_high_seen[0] ? WORD_HEADER : WORD_DROP;
+      else if (ring_last_kind == WORD_HEADER)
+        kind = ring_high_seen[0] ? WORD_DATA : WORD_DROP;
+      else
+        kind = WORD_DROP;
     end
-
-    ring_in_high = ring_rst_n ? ((ring_in_high < 2) ? ring_in_high + 1 : 2) : 0;
-    accepted     = ring_in_valid && ring_in_high == 2;
+    if (kind == WORD_DROP)
+      drop_count++;
 
     ring_stage_valid[1]  = ring_stage_valid[0];
     ring_stage_header[1] = ring_stage_header[0];
     ring_stage_word[1]   = ring_stage_word[0];
-    ring_stage_valid[0]  = accepted;
-    ring_stage_header[0] = !ring_next_data;
+    ring_stage_valid[0]  = kind == WORD_HEADER || kind == WORD_DATA;
+    ring_stage_header[0] = kind == WORD_HEADER;
     ring_stage_word[0]   = ring_in_data;
-    if (accepted)
-      ring_next_data = !ring_next_data;
+    ring_last_valid      = ring_in_valid === 1'b1;
+    ring_last_kind       = kind;
 
-    ring_low_last  = !ring_rst_n;
-    ring_low_edges = ring_rst_n ? ring_low_edges : ring_low_edges + 1;
-    ring_armed     = ring_armed || ring_low_edges >= 2;
+    // Shadow registers clear once every word taken before the reset has left
+    if (!ring_high_seen[1]) begin
+      commit_bit = 1'b0;
+      shadow_clear();
+    end
+
+    ring_high_seen[2] = ring_high_seen[1];
+    ring_high_seen[1] = ring_high_seen[0];
+    ring_high_seen[0] = ring_rst_n;
   end
 
   // --------------------------------------------------------------------------
   // Register ring transactions
   // --------------------------------------------------------------------------
 
-  task automatic ring_post(logic [15:0] head, logic [15:0] data, int head_gap, int data_gap,
-                           output int id);
+  int ring_last_id = 0;
+
+  // The header waits for at least gap idle cycles, one at the least, and the
+  // data word follows it in the next cycle.
+  task automatic ring_post(logic [15:0] head, logic [15:0] data, int gap, output int id);
     id = ring_posted;
     ring_posted++;
     ring_words.push_back(head);
-    ring_gaps.push_back(head_gap);
+    ring_gaps.push_back((gap < 1) ? 1 : gap);
     ring_words.push_back(data);
-    ring_gaps.push_back(data_gap);
+    ring_gaps.push_back(0);
   endtask
 
   task automatic ring_wait(int id);
@@ -880,8 +951,9 @@ module chn_tb;
   task automatic ring_xfer(logic [15:0] head, logic [15:0] data, output logic [15:0] head_back,
                            output logic [15:0] data_back);
     int id;
-    ring_post(head, data, 0, 0, id);
+    ring_post(head, data, 1, id);
     ring_wait(id);
+    ring_last_id = id;
     head_back = response_header[id % RESPONSE_SIZE];
     data_back = response_data[id % RESPONSE_SIZE];
   endtask
@@ -911,7 +983,7 @@ module chn_tb;
   task automatic read_shadow_all();
     int id;
     for (int address = 0; address < SHADOW_COUNT; address++)
-      ring_post(header(OP_READ, 6'd0, 8'(address)), 16'($urandom), 0, 0, id);
+      ring_post(header(OP_READ, 6'd0, 8'(address)), 16'($urandom), 1, id);
     ring_idle();
   endtask
 
@@ -924,8 +996,6 @@ module chn_tb;
     sample_lanes = 4'b0001 << active_lane;
     if (commit_open)
       sample_lanes |= 4'b0001 << commit_lane;
-    if (lane_doubt)
-      sample_lanes |= 4'b0001 << doubt_lane;
   endfunction
 
   task automatic power_on();
@@ -943,15 +1013,21 @@ module chn_tb;
   endtask
 
   // The bench restarts the case from sample 0 once the lane opens again.
-  task automatic core_reset_begin();
-    core_reset_req = 1'b1;
-    wait_cycles(3);
-    feed_index   = 0;
-    feed_phase   = 1'b0;
-    feed_credit  = 0.0;
-    active_lane  = 2'd0;
+  // Outputs seen up to the fourth edge of the reset still belong to the old
+  // stream, since the output registers clear only at the third.
+  function automatic void core_reset_restart();
+    feed_index  = 0;
+    feed_phase  = 1'b0;
+    feed_credit = 0.0;
+    active_lane = 2'd0;
     lanes_update();
     stream_restart();
+  endfunction
+
+  task automatic core_reset_begin();
+    core_reset_req = 1'b1;
+    wait_cycles(4);
+    core_reset_restart();
   endtask
 
   task automatic core_reset_end();
@@ -968,18 +1044,68 @@ module chn_tb;
     response_count = ring_posted;
   endtask
 
-  // A ring reset just after a header was taken must keep both words in.
-  task automatic ring_reset_in_packet(int length);
+  // Posted packets keep flowing through a pulse of the minimum width. The
+  // pulse starts phase_ns after a rising edge of ring_clk, inside the high
+  // phase, so the driver still sees each edge's reset level in time.
+  task automatic ring_reset_short(int delay, real phase_ns);
     int id;
+
     ring_idle();
-    ring_post(header(OP_READ, 6'd0, REG_LOOP), 16'($urandom), 0, 0, id);
-    while (ring_words.size() > 1)
+    for (int index = 0; index < 12; index++)
+      ring_post(header(OP_READ, 6'd0, 8'($urandom % SHADOW_COUNT)), 16'($urandom), 1, id);
+    repeat (delay) @(posedge ring_clk);
+    #(phase_ns);
+    ring_reset_hand = 1'b1;
+    ring_rst_n      = 1'b0;
+    #(4.0 * RING_PERIOD_NS);
+    ring_rst_n      = 1'b1;
+    ring_reset_hand = 1'b0;
+
+    // Packets cut by the pulse never come back, so the count restarts.
+    while (ring_words.size() > 0)
       @(posedge ring_clk);
-    ring_reset_req = 1'b1;
-    ring_words.delete();
-    ring_gaps.delete();
-    repeat (length) @(posedge ring_clk);
-    ring_reset_req = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    response_count = ring_posted;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Ring scripts
+  // --------------------------------------------------------------------------
+
+  function automatic void script_step(bit reset_low, bit valid, logic [15:0] data);
+    ring_step_t step;
+    step.reset_low = reset_low;
+    step.valid     = valid;
+    step.data      = data;
+    ring_script.push_back(step);
+  endfunction
+
+  function automatic void script_idle(bit reset_low, int count);
+    for (int index = 0; index < count; index++)
+      script_step(reset_low, 1'b0, 16'($urandom));
+  endfunction
+
+  // Run a script from an idle ring and count what came back: data words,
+  // headers that returned alone and words that the node dropped.
+  task automatic script_run(int data_wanted, int lone_wanted, int drop_wanted, string why);
+    int responses;
+    int lones;
+    int drops;
+
+    ring_idle();
+    responses = response_count;
+    lones     = lone_count;
+    drops     = drop_count;
+    while (ring_script.size() > 0)
+      @(posedge ring_clk);
+    repeat (4) @(posedge ring_clk);
+
+    responses = response_count - responses;
+    lones     = lone_count - lones;
+    drops     = drop_count - drops;
+    if (responses != data_wanted || lones != lone_wanted || drops != drop_wanted)
+      fail($sformatf("%s: %0d data words, %0d lone headers and %0d dropped words, expected %0d, %0d and %0d",
+                     why, responses, lones, drops, data_wanted, lone_wanted, drop_wanted));
     response_count = ring_posted;
   endtask
 
@@ -998,7 +1124,7 @@ module chn_tb;
       line    = second ? config2_mem[index] : config_mem[index];
       address = line[23:16];
       if (address != REG_COMMIT || with_commit)
-        ring_post(header(OP_WRITE, 6'd0, address), line[15:0], 0, 0, id);
+        ring_post(header(OP_WRITE, 6'd0, address), line[15:0], 1, id);
       if (address == REG_COMMIT && with_commit) begin
         commit_lane = shadow_lane_after(second, index);
         commit_open = 1'b1;
@@ -1036,7 +1162,7 @@ module chn_tb;
     end
     for (int address = 0; address < SHADOW_COUNT; address++)
       if (target[address] != shadow_model[address])
-        ring_post(header(OP_WRITE, 6'd0, 8'(address)), target[address], 0, 0, id);
+        ring_post(header(OP_WRITE, 6'd0, 8'(address)), target[address], 1, id);
     ring_idle();
   endtask
 
@@ -1045,6 +1171,8 @@ module chn_tb;
     count = second ? config2_count : config_count;
     return second ? config2_mem[count - 1][15:0] : config_mem[count - 1][15:0];
   endfunction
+
+  real commit_taken_ns = 0.0;
 
   // Send a commit, again while the node refuses it for an earlier one. The
   // core may copy the settings before the node's answer is back, so the
@@ -1056,6 +1184,7 @@ module chn_tb;
     lanes_update();
     for (int attempt = 0; attempt < 400; attempt++) begin
       ring_write(REG_COMMIT, value, op_back);
+      commit_taken_ns = response_time[ring_last_id % RESPONSE_SIZE] - 2.0 * RING_PERIOD_NS;
       if (op_back == OP_DONE)
         return;
       repeat (4) @(posedge ring_clk);
@@ -1097,7 +1226,40 @@ module chn_tb;
         return;
       end
     end
-    fail("the first commit after a reset was not applied at once");
+    fail("a commit before the first frame left the FFT was not applied at once");
+  endtask
+
+  // A commit that finds no frame boundary is applied 1,024 cycles after its
+  // request reaches the core, which is after the node took the commit. The
+  // acknowledgement then crosses to the ring and back, and the probe adds a
+  // round of its own, so completion is allowed HANDSHAKE_NS beyond the wait.
+  localparam int  COMMIT_WAIT_CYCLES = 1024;
+  localparam real HANDSHAKE_NS       = 250.0;
+
+  task automatic commit_wait_timed(bit no_boundary, string why);
+    logic [1:0] op_back;
+    real        wait_ns;
+    real        seen_ns;
+
+    wait_ns = COMMIT_WAIT_CYCLES * period_ns;
+    while ($realtime < commit_taken_ns + wait_ns + 2.0 * HANDSHAKE_NS) begin
+      ring_write(REG_LANE, shadow_model[REG_LANE], op_back);
+      seen_ns = response_time[ring_last_id % RESPONSE_SIZE];
+      if (op_back == OP_DONE) begin
+        if (seen_ns > commit_taken_ns + wait_ns + HANDSHAKE_NS)
+          fail($sformatf("%s: commit completed %0.0f ns after the node took it, limit %0.0f ns", why,
+                         seen_ns - commit_taken_ns, wait_ns + HANDSHAKE_NS));
+        if (no_boundary && seen_ns < commit_taken_ns + wait_ns)
+          fail($sformatf("%s: commit completed %0.0f ns after the node took it, before the %0d-cycle wait",
+                         why, seen_ns - commit_taken_ns, COMMIT_WAIT_CYCLES));
+        note($sformatf("%s: commit completed %0.0f ns (%0.0f clk cycles) after the node took it", why,
+                       seen_ns - commit_taken_ns, (seen_ns - commit_taken_ns) / period_ns));
+        commit_open = 1'b0;
+        return;
+      end
+    end
+    fail($sformatf("%s: writes still refused %0.0f ns after the commit", why,
+                   $realtime - commit_taken_ns));
   endtask
 
   task automatic read_status(output logic [15:0] value);
@@ -1148,28 +1310,29 @@ module chn_tb;
     int          polls;
     logic [15:0] value;
     logic [7:0]  locked_seen;
-    real         at;
+    real         status_at;
+    real         gain_at;
 
     polls = 0;
     while (feed_index < feed_end) begin
       first = ring_posted;
-      ring_post(header(OP_READ, 6'd0, REG_STATUS), 16'($urandom), 0, 0, id);
+      ring_post(header(OP_READ, 6'd0, REG_STATUS), 16'($urandom), 1, id);
       for (int slot = 0; slot < SLOTS; slot++)
-        ring_post(header(OP_READ, 6'd0, REG_GAIN + 8'(slot)), 16'($urandom), 0, 0, id);
+        ring_post(header(OP_READ, 6'd0, REG_GAIN + 8'(slot)), 16'($urandom), 1, id);
       ring_idle();
 
       value       = response_data[first % RESPONSE_SIZE];
-      at          = response_time[first % RESPONSE_SIZE];
+      status_at   = response_time[first % RESPONSE_SIZE];
       locked_seen = value[15:8];
       if (value[0])
         fail("STATUS shows a FIFO overflow");
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (!slot_model_allows(slot, at, 1'b0, 12'(locked_seen[slot])))
+        if (!slot_model_allows(slot, status_at, 1'b0, 12'(locked_seen[slot])))
           fail($sformatf("STATUS lock flag of slot %0d read %0d, not its state in the last %0.0f ns",
                          slot, locked_seen[slot], STATUS_WINDOW_NS));
-        value = response_data[(first + 1 + slot) % RESPONSE_SIZE];
-        at    = response_time[(first + 1 + slot) % RESPONSE_SIZE];
-        if (!slot_model_allows(slot, at, 1'b1, value[11:0]))
+        value   = response_data[(first + 1 + slot) % RESPONSE_SIZE];
+        gain_at = response_time[(first + 1 + slot) % RESPONSE_SIZE];
+        if (!slot_model_allows(slot, gain_at, 1'b1, value[11:0]))
           fail($sformatf("GAIN of slot %0d read %0d, not its gain in the last %0.0f ns", slot,
                          value[11:0], STATUS_WINDOW_NS));
       end
@@ -1343,14 +1506,51 @@ module chn_tb;
     commit_in_flight_reset();
     commit_wait(1'b1);
 
+    // Pulses of the minimum width, each with a commit pending through it
+    wait_frames_fed(40);
+    stream_count_check();
+    core_reset_short(0.137);
+    commit_wait(1'b1);
+    wait_frames_fed(32);
+    stream_count_check();
+    core_reset_short(0.391);
+    commit_wait(1'b1);
+
     feed_end = 48 * 32;
     stream_finish();
     overflow_clear_check();
   endtask
 
+  // The pulse is four clk periods long and starts phase_ns after a rising
+  // edge, inside the high phase. It starts as soon as the node has returned
+  // a commit, which has by then raised its request, and ends long before the
+  // acknowledgement could have come back to drop it. The commit is therefore
+  // pending when the reset ends, and the lane opens at the third edge.
+  task automatic core_reset_short(real phase_ns);
+    int id;
+
+    note($sformatf("core reset of four cycles, %0.3f ns after the edge, with a commit pending", phase_ns));
+    ring_post(header(OP_WRITE, 6'd0, REG_COMMIT), commit_value(1'b0), 1, id);
+    commit_lane = shadow_model[REG_LANE][1:0];
+    commit_open = 1'b1;
+    lanes_update();
+    while (response_count <= id)
+      @(posedge clk);
+    if (header_op(response_header[id % RESPONSE_SIZE]) != OP_DONE)
+      fail("commit before the short core reset was refused");
+
+    #(phase_ns);
+    core_reset_hand = 1'b1;
+    rst_n           = 1'b0;
+    #(4.0 * period_ns);
+    core_reset_restart();
+    rst_n           = 1'b1;
+    core_reset_hand = 1'b0;
+  endtask
+
   task automatic commit_in_flight_reset();
     int id;
-    ring_post(header(OP_WRITE, 6'd0, REG_COMMIT), commit_value(1'b0), 0, 0, id);
+    ring_post(header(OP_WRITE, 6'd0, REG_COMMIT), commit_value(1'b0), 1, id);
     commit_lane = shadow_model[REG_LANE][1:0];
     commit_open = 1'b1;
     lanes_update();
@@ -1370,68 +1570,171 @@ module chn_tb;
   // --------------------------------------------------------------------------
 
   // The first word at the second edge after the release must be taken.
-  task automatic ring_reset_check(string why, bit in_packet);
+  task automatic ring_reset_check(string why);
     logic [15:0] value;
     note($sformatf("ring reset %s", why));
-    if (in_packet)
-      ring_reset_in_packet(4);
-    else
-      ring_reset_pulse(4);
+    ring_reset_pulse(4);
     ring_read(REG_SLOT_CFG, value);
     read_shadow_all();
   endtask
 
+  // A packet must work after each cut, and the shadow must read back as the
+  // model holds it.
+  task automatic ring_packet_check(string why);
+    logic [15:0] value;
+    ring_expect_write(REG_AGC_TARGET, 16'h02c5, OP_DONE, why);
+    ring_read(REG_AGC_TARGET, value);
+    read_shadow_all();
+  endtask
+
+  // The packet cut by the release is a write that must not act, so
+  // LOCK_THR must read its reset value afterwards.
+  task automatic ring_reset_cut_at_end();
+    note("ring reset ending between a header and its data word");
+    script_idle(1'b0, 2);
+    script_idle(1'b1, 4);
+    script_step(1'b0, 1'b1, header(OP_WRITE, 6'd0, REG_LOCK_THR));
+    script_step(1'b0, 1'b1, 16'h5a5a);
+    script_idle(1'b0, 1);
+    script_step(1'b0, 1'b1, header(OP_READ, 6'd0, REG_LOCK_THR));
+    script_step(1'b0, 1'b1, 16'($urandom));
+    script_idle(1'b0, 2);
+    script_run(1, 0, 2, "reset ending inside a packet");
+    ring_packet_check("after a reset ending inside a packet");
+  endtask
+
+  // A packet whose data word comes at the first edge of the reset is taken
+  // whole. One whose header comes there loses its data word, and the header
+  // returns alone.
+  task automatic ring_reset_cut_at_start();
+    note("ring reset starting right after a whole packet");
+    ring_expect_write(REG_LOCK_THR, 16'h0c35, OP_DONE, "before the reset");
+    script_idle(1'b0, 2);
+    script_step(1'b0, 1'b1, header(OP_READ, 6'd0, REG_LOCK_THR));
+    script_step(1'b1, 1'b1, 16'($urandom));
+    script_idle(1'b1, 4);
+    script_idle(1'b0, 2);
+    script_run(1, 0, 0, "reset starting after a data word");
+    ring_packet_check("after a reset starting after a data word");
+
+    note("ring reset starting between a header and its data word");
+    ring_expect_write(REG_LOCK_THR, 16'h0c35, OP_DONE, "before the reset");
+    script_idle(1'b0, 2);
+    script_step(1'b1, 1'b1, header(OP_WRITE, 6'd0, REG_LOCK_THR));
+    script_step(1'b1, 1'b1, 16'h5a5a);
+    script_idle(1'b1, 3);
+    script_idle(1'b0, 1);
+    script_step(1'b0, 1'b1, header(OP_READ, 6'd0, REG_LOCK_THR));
+    script_step(1'b0, 1'b1, 16'($urandom));
+    script_idle(1'b0, 2);
+    script_run(1, 1, 1, "reset starting inside a packet");
+    if (lone_last != header(OP_DONE, 6'd0, REG_LOCK_THR))
+      fail($sformatf("header cut by the reset returned as %04h", lone_last));
+    ring_packet_check("after a reset starting inside a packet");
+  endtask
+
   task automatic run_ring_reset();
-    load_case("commit", 1'b0);
-    load_commit_files();
-    watchdog_set(12.0 * input_count + 100000.0);
+    load_case("workload8", 1'b0);
+    watchdog_set(6.0 * input_count + 100000.0);
     power_on();
     post_writes(1'b0, 1'b1);
     commit_wait_at_once();
     feed_start(FEED_FULL, input_count);
 
-    // After one commit, outputs running on
+    // After one commit and after two, outputs running on
     wait_frames_fed(32);
-    ring_reset_check("after one commit", 1'b0);
+    ring_reset_check("after one commit");
     post_writes(1'b0, 1'b1);
     commit_wait(1'b1);
     commit_send(commit_value(1'b0));
     commit_wait(1'b1);
-    ring_reset_check("after two commits, inside a packet", 1'b1);
+    ring_reset_check("after two commits");
 
-    // Commit in flight, case from the start
-    core_reset_begin();
-    north_mode = NORTH_RECORD;
-    feed_end   = commit_feed_end();
+    // Packets cut by the start and the end of a reset
+    ring_reset_cut_at_end();
+    ring_reset_cut_at_start();
     post_writes(1'b0, 1'b1);
-    core_reset_end();
     commit_wait(1'b1);
-    post_writes(1'b1, 1'b0);
-    commit_trigger(0);
-    ring_commit_in_flight_reset();
-    stream_finish_record(1'b1);
+
+    // Pulses of the minimum width in ring traffic, at three offsets against
+    // the packets and two phases against the clock
+    for (int delay = 9; delay < 12; delay++) begin
+      note($sformatf("ring reset of four cycles in traffic, %0d cycles in", delay));
+      ring_reset_short(delay, (delay % 2 == 0) ? 2.3 : 4.1);
+      read_shadow_all();
+    end
+    post_writes(1'b0, 1'b1);
+    commit_wait(1'b1);
+
+    feed_end = 72 * 32;
+    stream_finish();
+    overflow_clear_check();
   endtask
 
-  task automatic ring_commit_in_flight_reset();
-    int id;
-    ring_post(header(OP_WRITE, 6'd0, REG_COMMIT), commit_value(1'b1), 0, 0, id);
-    commit_lane = shadow_model[REG_LANE][1:0];
-    ring_wait(id);
-    if (header_op(response_header[id % RESPONSE_SIZE]) != OP_DONE)
+  // --------------------------------------------------------------------------
+  // Commits against ring resets
+  // --------------------------------------------------------------------------
+
+  // The reset input first reads low delay cycles after the commit's data word,
+  // or at that word's own edge with delay 0, where the word is still taken.
+  task automatic commit_against_ring_reset(int delay);
+    int first;
+
+    ring_idle();
+    first = response_count;
+    script_idle(1'b0, 1);
+    script_step(1'b0, 1'b1, header(OP_WRITE, 6'd0, REG_COMMIT));
+    script_step(delay == 0, 1'b1, commit_value(1'b1));
+    script_idle(1'b0, (delay > 1) ? delay - 1 : 0);
+    script_idle(1'b1, (delay == 0) ? 3 : 4);
+    script_idle(1'b0, 2);
+    script_run(1, 0, 0, "commit against a ring reset");
+    if (header_op(response_header[first % RESPONSE_SIZE]) != OP_DONE)
       fail("commit before the ring reset was refused");
 
-    // Either setting may survive, so the sample stays on both lanes.
-    lane_doubt  = 1'b1;
-    doubt_lane  = commit_lane;
-    commit_open = 1'b0;
-    lanes_update();
-    ring_reset_req = 1'b1;
-    repeat (4) @(posedge ring_clk);
-    ring_reset_req = 1'b0;
-    response_count = ring_posted;
-    note("ring reset with a commit in flight");
     read_shadow_all();
     commit_wait(1'b0);
+  endtask
+
+  // Each trial runs the case from a core reset and commits the second
+  // settings once, with a ring reset close behind. The commit is sent at a
+  // different offset into the frame each time and the reset follows it at a
+  // different delay, and since the two clocks share no period the reset meets
+  // the frame boundary at a new phase in every trial.
+  localparam int RESET_TRIALS = 6;
+
+  task automatic run_commit_reset();
+    int applied;
+
+    load_case("commit", 1'b0);
+    load_commit_files();
+    watchdog_set(RESET_TRIALS * 2.4 * (range_last + 24) * 32 + 100000.0);
+    power_on();
+    post_writes(1'b0, 1'b1);
+    commit_wait_at_once();
+    north_mode = NORTH_RECORD;
+    feed_start(FEED_FULL, commit_feed_end());
+
+    applied = 0;
+    for (int trial = 0; trial < RESET_TRIALS; trial++) begin
+      if (trial > 0) begin
+        core_reset_begin();
+        restore_config();
+        commit_send(commit_value(1'b0));
+        core_reset_end();
+        commit_wait(1'b1);
+      end
+      post_writes(1'b1, 1'b0);
+      commit_trigger(11 * trial);
+      note($sformatf("trial %0d: ring reset %0d cycles after a commit sent %0d cycles into the frame",
+                     trial, trial, 11 * trial));
+      commit_against_ring_reset(trial);
+      stream_finish_record(1'b1);
+      if (candidate_frame >= 0)
+        applied++;
+    end
+    note($sformatf("%0d of %0d commits were applied, the others dropped by the reset", applied,
+                   RESET_TRIALS));
   endtask
 
   // Candidates part a few frames after their boundary, so the feed stops
@@ -1469,6 +1772,41 @@ module chn_tb;
   // Register ring protocol and commits
   // --------------------------------------------------------------------------
 
+  // A run of three or four valid words is one packet and dropped words, and
+  // a lone word after an idle cycle is a header that returns alone. Only the
+  // first write of LOCK_THR may act.
+  task automatic ring_framing_check();
+    logic [15:0] value;
+
+    note("words past a packet's end and lone headers");
+    ring_expect_write(REG_LOCK_THR, 16'h0c35, OP_DONE, "before the framing check");
+    script_idle(1'b0, 1);
+    script_step(1'b0, 1'b1, header(OP_WRITE, 6'd0, REG_LOCK_THR));
+    script_step(1'b0, 1'b1, 16'h1234);
+    script_step(1'b0, 1'b1, header(OP_WRITE, 6'd0, REG_LOCK_THR));
+    script_idle(1'b0, 1);
+    script_step(1'b0, 1'b1, header(OP_WRITE, 6'd0, REG_AGC_TARGET));
+    script_step(1'b0, 1'b1, 16'h0155);
+    script_step(1'b0, 1'b1, header(OP_WRITE, 6'd0, REG_LOCK_THR));
+    script_step(1'b0, 1'b1, 16'h5678);
+    script_idle(1'b0, 2);
+    script_step(1'b0, 1'b1, header(OP_WRITE, 6'd0, REG_LOCK_THR));
+    script_idle(1'b0, 1);
+    script_step(1'b0, 1'b1, 16'h9abc);
+    script_idle(1'b0, 1);
+    script_step(1'b0, 1'b1, header(OP_READ, 6'd0, REG_LOCK_THR));
+    script_step(1'b0, 1'b1, 16'($urandom));
+    script_idle(1'b0, 2);
+    script_run(3, 2, 3, "words past a packet's end and lone headers");
+    if (lone_last != 16'h9abc)
+      fail($sformatf("lone word 9abc returned as %04h", lone_last));
+
+    ring_read(REG_LOCK_THR, value);
+    if (value != 16'h1234)
+      fail($sformatf("LOCK_THR reads %04h after the framing check, expected 1234", value));
+    ring_packet_check("after words past a packet's end");
+  endtask
+
   localparam logic [7:0] UNMAPPED [7] = '{8'h15, 8'h1e, 8'h29, 8'h3f, 8'h80, 8'hc0, 8'hff};
   localparam logic [5:0] HOPS     [4] = '{6'd1, 6'd2, 6'd17, 6'd63};
 
@@ -1492,17 +1830,17 @@ module chn_tb;
     if (value[0])
       fail("STATUS shows an overflow after reset");
     for (int slot = 0; slot < SLOTS; slot++)
-      ring_post(header(OP_READ, 6'd0, REG_GAIN + 8'(slot)), 16'($urandom), 0, 0, id);
+      ring_post(header(OP_READ, 6'd0, REG_GAIN + 8'(slot)), 16'($urandom), 1, id);
     for (int index = 0; index < 7; index++)
-      ring_post(header(OP_READ, 6'd0, UNMAPPED[index]), 16'($urandom), 0, 0, id);
+      ring_post(header(OP_READ, 6'd0, UNMAPPED[index]), 16'($urandom), 1, id);
     ring_idle();
 
     // Writes and read-back of every shadow register
     for (int address = 0; address < SHADOW_COUNT; address++)
-      ring_post(header(OP_WRITE, 6'd0, 8'(address)), 16'($urandom), 0, 0, id);
+      ring_post(header(OP_WRITE, 6'd0, 8'(address)), 16'($urandom), 1, id);
     read_shadow_all();
     for (int address = 0; address < SHADOW_COUNT; address++)
-      ring_post(header(OP_WRITE, 6'd0, 8'(address)), ~shadow_model[address], 0, 0, id);
+      ring_post(header(OP_WRITE, 6'd0, 8'(address)), ~shadow_model[address], 1, id);
     read_shadow_all();
     ring_expect_write(8'h15, 16'hffff, OP_DONE, "unmapped address");
     ring_read(8'h15, value);
@@ -1518,12 +1856,15 @@ module chn_tb;
     end
     read_shadow_all();
 
-    // Idle cycles inside and between packets
-    ring_post(header(OP_WRITE, 6'd0, REG_LOCK_THR), 16'h1234, 3, 5, id);
-    ring_post(header(OP_READ, 6'd0, REG_LOCK_THR), 16'h0, 1, 0, id);
-    ring_post(header(OP_WRITE, 6'd2, REG_LOCK_THR), 16'h4321, 0, 7, id);
-    ring_post(header(OP_READ, 6'd0, REG_LOCK_THR), 16'h0, 2, 2, id);
+    // Long gaps between packets
+    ring_post(header(OP_WRITE, 6'd0, REG_LOCK_THR), 16'h1234, 5, id);
+    ring_post(header(OP_READ, 6'd0, REG_LOCK_THR), 16'h0, 1, id);
+    ring_post(header(OP_WRITE, 6'd2, REG_LOCK_THR), 16'h4321, 7, id);
+    ring_post(header(OP_READ, 6'd0, REG_LOCK_THR), 16'h0, 2, id);
     ring_idle();
+
+    // Words past the end of a packet, and headers with no data word
+    ring_framing_check();
 
     // Writes to read-only registers
     ring_expect_write(REG_STATUS, 16'hffff, OP_DONE, "read-only register");
@@ -1536,13 +1877,13 @@ module chn_tb;
     // the FFT, so the commit is copied at once, but the write right behind it
     // still meets the open handshake.
     for (int address = 0; address < SHADOW_COUNT; address++)
-      ring_post(header(OP_WRITE, 6'd0, 8'(address)), shadow_reset(8'(address)), 0, 0, id);
+      ring_post(header(OP_WRITE, 6'd0, 8'(address)), shadow_reset(8'(address)), 1, id);
     post_writes(1'b0, 1'b0);
-    ring_post(header(OP_WRITE, 6'd0, REG_COMMIT), commit_value(1'b0), 0, 0, id);
+    ring_post(header(OP_WRITE, 6'd0, REG_COMMIT), commit_value(1'b0), 1, id);
     commit_lane = shadow_model[REG_LANE][1:0];
     commit_open = 1'b1;
     lanes_update();
-    ring_post(header(OP_WRITE, 6'd0, REG_SLOT_CFG), 16'h0001 ^ shadow_model[REG_SLOT_CFG], 0, 0, id);
+    ring_post(header(OP_WRITE, 6'd0, REG_SLOT_CFG), 16'h0001 ^ shadow_model[REG_SLOT_CFG], 1, id);
     ring_wait(id);
     if (header_op(response_header[id % RESPONSE_SIZE]) != OP_BUSY)
       fail("write right after a commit was taken");
@@ -1558,6 +1899,8 @@ module chn_tb;
     // With the input paused the engine stops between frames, so a commit of
     // unchanged settings stays open until the input resumes. Writes are
     // refused meanwhile, packets for other instances pass and reads go on.
+    // The input resumes well inside the 1,024-cycle wait, since a commit that
+    // runs out of it restarts the engine.
     wait_frames_fed(40);
     feed_enable = 1'b0;
     wait_cycles(300);
@@ -1567,20 +1910,21 @@ module chn_tb;
     ring_expect_write(REG_COMMIT, commit_value(1'b0), OP_BUSY, "input paused");
     ring_expect_write(8'h15, 16'h0000, OP_BUSY, "unmapped address, input paused");
     ring_xfer(header(OP_WRITE, 6'd1, REG_SLOT_CFG), data, head_back, data_back);
-    repeat (100) @(posedge ring_clk);
-    ring_expect_write(REG_LANE, 16'h0003 ^ shadow_model[REG_LANE], OP_BUSY, "input paused for 1 us");
-    read_shadow_all();
+    ring_expect_write(REG_LANE, 16'h0003 ^ shadow_model[REG_LANE], OP_BUSY, "input paused");
+    ring_read(REG_SLOT_CFG, value);
+    if ($realtime > commit_taken_ns + 0.8 * COMMIT_WAIT_CYCLES * period_ns)
+      fail("the input stayed paused too long for a commit at a boundary");
     feed_enable = 1'b1;
     commit_wait(1'b1);
 
     // A commit landing in mid-frame; the write right after it must be refused.
     post_writes(1'b1, 1'b0);
     commit_trigger(0);
-    ring_post(header(OP_WRITE, 6'd0, REG_COMMIT), commit_value(1'b1), 0, 0, id);
+    ring_post(header(OP_WRITE, 6'd0, REG_COMMIT), commit_value(1'b1), 1, id);
     commit_lane = shadow_model[REG_LANE][1:0];
     commit_open = 1'b1;
     lanes_update();
-    ring_post(header(OP_WRITE, 6'd0, REG_LANE), shadow_model[REG_LANE], 0, 0, id);
+    ring_post(header(OP_WRITE, 6'd0, REG_LANE), shadow_model[REG_LANE], 1, id);
     ring_wait(id);
     if (header_op(response_header[(id - 1) % RESPONSE_SIZE]) != OP_DONE)
       fail("mid-frame commit was refused");
@@ -1640,9 +1984,9 @@ module chn_tb;
         endcase
         if (slot_config[slot][15] != previous[15] || slot_config[slot][5:0] != previous[5:0])
           gain_expect[slot] = ROUND_GAIN[round];
-        ring_post(header(OP_WRITE, 6'd0, REG_SLOT_CFG + 8'(slot)), slot_config[slot], 0, 0, id);
+        ring_post(header(OP_WRITE, 6'd0, REG_SLOT_CFG + 8'(slot)), slot_config[slot], 1, id);
       end
-      ring_post(header(OP_WRITE, 6'd0, REG_AGC_GAIN0), 16'(ROUND_GAIN[round]), 0, 0, id);
+      ring_post(header(OP_WRITE, 6'd0, REG_AGC_GAIN0), 16'(ROUND_GAIN[round]), 1, id);
       ring_idle();
       commit_send(16'h0000);
       commit_wait_at_once();
@@ -1656,6 +2000,86 @@ module chn_tb;
                          value[11:0], round, gain_expect[slot]));
       end
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Engine restarts
+  // --------------------------------------------------------------------------
+
+  // Commit one register change and wait for the restart it causes. A new
+  // lane stays idle until the commit is seen to complete, since its first
+  // sample after the restart is sample 0 of the new stream. The old lane
+  // then carries junk, which no output may show. Old outputs must end at a
+  // whole frame, and the case starts again from sample 0.
+  task automatic restart_commit(logic [7:0] address, logic [15:0] value, string why);
+    bit         no_boundary;
+    int         outputs_before;
+    logic [1:0] new_lane;
+
+    note(why);
+    no_boundary = feed_index >= feed_end || !feed_enable;
+    new_lane    = (address == REG_LANE) ? value[1:0] : active_lane;
+    lane_idle   = 4'b0001 << new_lane;
+    ring_expect_write(address, value, OP_DONE, why);
+
+    outputs_before = output_total;
+    ring_expect_write(REG_COMMIT, commit_value(1'b0), OP_DONE, why);
+    commit_taken_ns = response_time[ring_last_id % RESPONSE_SIZE] - 2.0 * RING_PERIOD_NS;
+    commit_wait_timed(no_boundary, why);
+    if (no_boundary && output_total != outputs_before)
+      fail($sformatf("%s: %0d outputs while the commit waited on an idle lane", why,
+                     output_total - outputs_before));
+    frame_end_check(why);
+
+    stream_restart();
+    feed_index   = 0;
+    feed_phase   = 1'b0;
+    active_lane  = new_lane;
+    sample_lanes = 4'b0001 << new_lane;
+    lane_idle    = 4'b0000;
+  endtask
+
+  task automatic feed_frames(int frames);
+    feed_start(FEED_FULL, 32 * frames);
+    wait_feed_done();
+    wait_cycles(400);
+    stream_count_check();
+  endtask
+
+  // The case's own lane is B, and A is another lane. Slot 7 is disabled in
+  // the case, so a new bin for it changes no output.
+  task automatic run_lane();
+    logic [1:0] lane_a;
+    logic [1:0] lane_b;
+
+    load_case("commit", 1'b0);
+    watchdog_set(60000.0);
+    lane_b = shadow_lane_after(1'b0, config_count - 1);
+    lane_a = lane_b ^ 2'd2;
+    for (int index = 0; index < config_count; index++)
+      if (config_mem[index][23:16] == REG_SLOT_CFG + 8'd7 && config_mem[index][15])
+        fail("the case enables slot 7");
+    power_on();
+
+    // Case on lane A
+    post_writes(1'b0, 1'b0);
+    ring_expect_write(REG_LANE, 16'(lane_a), OP_DONE, "lane A");
+    lane_idle = 4'b0001 << lane_b;
+    commit_send(commit_value(1'b0));
+    commit_wait_at_once();
+    feed_frames(36);
+
+    // Idle lane: a lane change, then slot settings alone
+    restart_commit(REG_LANE, 16'(lane_b), "lane change with the old lane idle");
+    feed_frames(36);
+    restart_commit(REG_SLOT_CFG + 8'd7, 16'h0015, "slot settings alone with the lane idle");
+
+    // Lane change while the old lane carries the case
+    feed_start(FEED_FULL, input_count);
+    wait_frames_fed(40);
+    stream_count_check();
+    restart_commit(REG_LANE, 16'(lane_a), "lane change in traffic");
+    feed_frames(36);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1688,7 +2112,7 @@ module chn_tb;
 
     // Ring reset long after the last shadow write
     wait_frames_fed(40);
-    ring_reset_check("with no shadow writes", 1'b0);
+    ring_reset_check("with no shadow writes");
     post_writes(1'b0, 1'b1);
     commit_wait(1'b1);
 
@@ -1720,16 +2144,18 @@ module chn_tb;
     note($sformatf("test %s, clk period %0.3f ns", test_name, period_ns));
 
     case (test_name)
-      "workload":   run_case("workload8", FEED_FULL);
-      "raster6":    run_case("raster6", FEED_RASTER6);
-      "impulse":    run_case("impulse", FEED_FULL);
-      "same_bin":   run_case("same_bin", FEED_FULL);
-      "overflow":   run_overflow();
-      "core_reset": run_core_reset();
-      "ring_reset": run_ring_reset();
-      "ring":       run_ring();
-      "gates":      run_gates();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "workload":     run_case("workload8", FEED_FULL);
+      "raster6":      run_case("raster6", FEED_RASTER6);
+      "impulse":      run_case("impulse", FEED_FULL);
+      "same_bin":     run_case("same_bin", FEED_FULL);
+      "overflow":     run_overflow();
+      "core_reset":   run_core_reset();
+      "ring_reset":   run_ring_reset();
+      "ring":         run_ring();
+      "gates":        run_gates();
+      "lane":         run_lane();
+      "commit_reset": run_commit_reset();
+      default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
     if (output_total == 0)

@@ -158,7 +158,7 @@ module reset_tb;
     scan_in       = '0;
 
     // Both resets from power-up, with every register and memory word unknown
-    repeat (3) @(negedge ring_clk);
+    repeat (4) @(negedge ring_clk);
     rst_n      = 1'b1;
     ring_rst_n = 1'b1;
     checking_core = 1'b1;
@@ -181,7 +181,7 @@ module reset_tb;
 
     // Ring reset alone
     ring_rst_n = 1'b0;
-    repeat (3) @(negedge ring_clk);
+    repeat (4) @(negedge ring_clk);
     ring_rst_n = 1'b1;
     repeat (AFTER_CYCLES) @(negedge clk);
 
