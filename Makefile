@@ -26,7 +26,7 @@ include tools/tools.mk
 
 LAYOUT_DIR ?= $(BUILD)/layout
 
-.PHONY: all coef synth synth_taps eq eq_synth early check check_design signoff clean FORCE
+.PHONY: all coef synth synth_taps eq eq_synth early check check_design check_assertions signoff clean FORCE
 
 all: synth synth_taps eq early
 
@@ -144,12 +144,37 @@ signoff: gds views
 	exit $$status
 
 # -----------------------------------------------------------------------------
+# Assertions
+# -----------------------------------------------------------------------------
+
+# The sign-off bench is built without the RTL's assertions, so every bench run
+# is repeated in the simulator with them in force, in four states. A run
+# passes when it ends in BENCH PASS with no failed assertion.
+BENCH_RUNS   := $(shell python3 -c 'import json; print(*(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_FILES  := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+ASSERT_DIR   := $(BUILD)/assertions
+
+check_assertions: $(CELL_MODELS)
+	@mkdir -p $(ASSERT_DIR); failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(ASSERT_DIR)/$${run//[+=,]/_}.log; \
+	  timeout 600 $(call simulate,chn_tb,$(RTL_FILES) $(MEMORY_MODELS) $(CELL_MODELS) $(BENCH_FILES)) \
+	    $${run//,/ } +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] || grep -q 'BENCH FAIL\|AssertFail' $$log || ! grep -qx 'BENCH PASS' $$log; then \
+	    echo "FAIL assertions: $$run (status $$status), see $$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then exit 1; fi; \
+	echo "PASS assertions: $(words $(BENCH_RUNS)) bench runs with the RTL assertions in force"
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
 # Each check runs even when an earlier one fails, and the last line counts
 # them. The flow runs through detailed placement, with the chains stitched.
-CHECKS := check_design eq early check_floorplan
+CHECKS := check_design check_assertions eq early check_floorplan
 
 check:
 	@passed=0; failed=0; \

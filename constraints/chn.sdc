@@ -76,13 +76,18 @@ set_output_delay {*}$ring -min 0   $ring_scan_out
 # Resets
 # -----------------------------------------------------------------------------
 
-# rst_n and ring_rst_n are asynchronous and reach only the clear pins of the
-# two reset synchronizers. Bound that wire to one core period so that it is
-# buffered like a timed net and a release reaches both stages together.
-set_max_delay -ignore_clock_latency 889 -from [get_ports {rst_n ring_rst_n}]
+# rst_n and ring_rst_n are asynchronous and reach only the first stages of
+# the two reset synchronizers. Each is launched by its own domain's clock, so
+# that the timer counts the synchronizer input as constrained, and the wire is
+# bounded to one core period so that it is buffered like a timed net. The
+# bound keeps the synchronizer's clock latency, as an input budget would, so
+# that the timing views can carry it.
+set_input_delay 0 -clock clk      [get_ports rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+set_max_delay 889 -from [get_ports {rst_n ring_rst_n}]
 
-# The release edge has no phase relation to either clock, so a removal check
-# against it means nothing. The bound above stands in for it.
+# Neither reset has a phase relation to its clock, so a hold check at the
+# synchronizer means nothing. The bound above stands in for it.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # -----------------------------------------------------------------------------

@@ -102,7 +102,7 @@ model = ["macros/fakeregfile_32x46.sv"]
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
-reason = "asynchronous reset inputs, each asserted at once and released through its own two-flop synchronizer"
+reason = "asynchronous reset inputs, each asserted and released through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "other"
