@@ -1465,6 +1465,8 @@ module chn_tb;
   // Core resets in traffic
   // --------------------------------------------------------------------------
 
+  localparam int FRAME_CYCLES = 64;
+
   task automatic run_core_reset();
     load_case("workload8", 1'b0);
     watchdog_set(200000.0);
@@ -1516,9 +1518,34 @@ module chn_tb;
     core_reset_short(0.391);
     commit_wait(1'b1);
 
+    // Pulses of the minimum width at eight points of the frame, eight cycles
+    // apart, so that one of them starts in the first eight cycles of a sweep.
+    // Each stream runs until every slot has given its first interpolants. The
+    // commit goes out only after the reset has ended, since the bench would
+    // otherwise open the lane as for a commit pending through the reset.
+    for (int offset = 0; offset < FRAME_CYCLES; offset += 8) begin
+      wait_frames_fed(2 * TAPS + 8);
+      stream_count_check();
+      core_reset_in_frame(offset);
+      wait_cycles(8);
+      commit_send(commit_value(1'b0));
+      commit_wait(1'b1);
+    end
+
     feed_end = 48 * 32;
     stream_finish();
     overflow_clear_check();
+  endtask
+
+  // Core reset of the minimum width
+  task automatic core_reset_pulse(real phase_ns);
+    #(phase_ns);
+    core_reset_hand = 1'b1;
+    rst_n           = 1'b0;
+    #(4.0 * period_ns);
+    core_reset_restart();
+    rst_n           = 1'b1;
+    core_reset_hand = 1'b0;
   endtask
 
   // The pulse is four clk periods long and starts phase_ns after a rising
@@ -1538,14 +1565,22 @@ module chn_tb;
       @(posedge clk);
     if (header_op(response_header[id % RESPONSE_SIZE]) != OP_DONE)
       fail("commit before the short core reset was refused");
+    core_reset_pulse(phase_ns);
+  endtask
 
-    #(phase_ns);
-    core_reset_hand = 1'b1;
-    rst_n           = 1'b0;
-    #(4.0 * period_ns);
-    core_reset_restart();
-    rst_n           = 1'b1;
-    core_reset_hand = 1'b0;
+  // At the full rate a frame boundary comes every 64 cycles, and each sweep's
+  // outputs follow their boundary by a fixed delay, so the pulse is placed
+  // against the outputs of the last sweep seen.
+  task automatic core_reset_in_frame(int offset);
+    longint start;
+
+    start = sweep_base + offset;
+    while (start < cycle + 4)
+      start += FRAME_CYCLES;
+    note($sformatf("core reset of four cycles, %0d cycles after slot 0 of a sweep", offset));
+    while (cycle < start)
+      @(posedge clk);
+    core_reset_pulse(0.137);
   endtask
 
   task automatic commit_in_flight_reset();
@@ -1870,8 +1905,10 @@ module chn_tb;
     ring_expect_write(REG_STATUS, 16'hffff, OP_DONE, "read-only register");
     ring_expect_write(REG_GAIN + 8'd3, 16'hffff, OP_DONE, "read-only register");
 
-    // Restarts by commits copied at once
+    // Restarts by commits copied at once, the last one pending through a
+    // core reset
     restart_gain_check();
+    reset_gain_check();
 
     // Back to the reset values, then the case's settings. No frame has left
     // the FFT, so the commit is copied at once, but the write right behind it
@@ -1999,6 +2036,44 @@ module chn_tb;
           fail($sformatf("GAIN of slot %0d reads %03h after commit round %0d, expected %03h", slot,
                          value[11:0], round, gain_expect[slot]));
       end
+    end
+  endtask
+
+  // A commit pending through a core reset is applied right after it, against
+  // the cleared active settings. Every slot that it enables or gives a bin
+  // restarts with the new initial gain, and the others keep the reset value.
+  localparam logic [11:0] PENDING_GAIN = 12'h5e1;
+
+  task automatic reset_gain_check();
+    logic [15:0] slot_config [SLOTS];
+    logic [15:0] gain_reset;
+    logic [11:0] gain_expect;
+    logic [15:0] value;
+    int          id;
+
+    gain_reset = shadow_reset(REG_AGC_GAIN0);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      case (slot % 4)
+        0:       slot_config[slot] = {1'b1, 2'b00, 5'(7 + slot), 8'h00};
+        1:       slot_config[slot] = {1'b0, 2'b00, 5'(7 + slot), 2'b00, 6'(9 * slot)};
+        2:       slot_config[slot] = {1'b0, 2'b00, 5'(7 + slot), 8'h00};
+        default: slot_config[slot] = {1'b1, 2'b00, 5'(7 + slot), 2'b00, 6'(5 * slot)};
+      endcase
+      ring_post(header(OP_WRITE, 6'd0, REG_SLOT_CFG + 8'(slot)), slot_config[slot], 1, id);
+    end
+    ring_post(header(OP_WRITE, 6'd0, REG_AGC_GAIN0), 16'(PENDING_GAIN), 1, id);
+    ring_idle();
+    core_reset_short(0.213);
+    commit_wait(1'b1);
+
+    repeat (20) @(posedge ring_clk);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      gain_expect = (slot_config[slot][15] || slot_config[slot][5:0] != 6'd0)
+                    ? PENDING_GAIN : gain_reset[11:0];
+      ring_read(REG_GAIN + 8'(slot), value);
+      if (value[11:0] != gain_expect)
+        fail($sformatf("GAIN of slot %0d reads %03h after a reset with a commit pending, expected %03h",
+                       slot, value[11:0], gain_expect));
     end
   endtask
 
