@@ -105,16 +105,10 @@ packets for the instances east of it are lost as well. A packet cut by the
 start or the end of the reset is dropped whole, and the next packet after an
 idle cycle is taken as usual. The ring master should send no packet while any
 ring reset is held, and must send again every packet that does not return
-with its data word.
-
-A commit that changes the lane restarts the instance's engine, and so does a
-commit applied while the lane is idle (block specification, section 7.3). The
-instance then delivers no channel for the warm-up of ``2 x TAPS - 1`` frames
-after the first sample of the new lane. After a ring reset the
-shadow registers hold their reset values, so they must be written in full
-before the next ``COMMIT``, or the commit disables every slot. The outcome of a
-commit that meets a reset is given in the interface document (Bonnethead-CHN
-Interface, section 3).
+with its data word. After a ring reset the shadow registers hold their reset
+values, so they must be written in full before the next ``COMMIT``, or the
+commit disables every slot. The outcome of a commit that meets a reset is
+given in the interface document (Bonnethead-CHN Interface, section 3).
 
 4 Configuration
 ===============
@@ -144,10 +138,18 @@ after that boundary is the first that uses the new settings (block
 specification, section 7.2). The first commit after a core reset does not wait
 for a boundary. As long as no frame has left the FFT since the reset, it is
 applied 3 to 4 ``clk`` cycles after the core has synchronized the request, and
-it sets the lane. The instance takes no lane sample before that commit. A commit that is still pending when ``rst_n`` is released is
-applied in the first cycle after the reset. The chip can therefore configure
-an instance while its core reset is held, and release ``rst_n`` once
-``COMMIT`` has been written.
+it sets the lane. The instance takes no lane sample before that commit. A
+commit that is still pending when ``rst_n`` is released is applied in the
+first cycle after the reset. The chip can therefore configure an instance
+while its core reset is held, and release ``rst_n`` once ``COMMIT`` has been
+written.
+
+A commit waits at most 1,024 ``clk`` cycles for a boundary, so it completes
+even while the selected lane is idle. A commit that changes the lane, or that
+is applied after that wait, restarts the instance's engine (block
+specification, section 7.3). The instance then delivers no channel until the
+warm-up of ``2 x TAPS - 1`` frames after the first sample of the new stream
+has passed, and every slot's loop and AGC start again.
 
 4.2 Status
 ----------
