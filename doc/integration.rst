@@ -212,8 +212,8 @@ Netlist        Verilog of the routed block, scan chains included
 SPEF           Parasitics of the routed block
 SDC            One for each mode (``func`` and ``shift``), with the port
                budgets of the block specification, section 12.2
-Liberty        SS, TT and FF, written one corner a session (section 8 lists
-               the arcs that still differ from the block's own timing)
+Liberty        SS, TT and FF, written one corner a session, with the clock
+               pins' pulse width tables taken from the block's own checks
 =============  ================================================================
 
 The scan chains, their order and their inversion at every flop are described
@@ -222,14 +222,13 @@ in the block specification, section 11.
 8 Sign-off State
 ================
 
-The block is not signed off. The sign-off command passed every check in both
-modes on the routed block of the frozen RTL, and the row check of four
-abutted instances passed (setup +561 ps at SS, hold +63 ps at FF on the seam
-paths). The Liberty views still differ from the block's own timing on two
-kinds of figure. The recovery arcs of ``rst_n`` and ``ring_rst_n`` are up to
-225 ps optimistic, because the view leaves out the synchronizers' clock
-latency, and the pulse width of ``clk`` is up to 23.9 ps pessimistic. Every
-period, setup, hold, clock-to-output and clock-tree arc is within 0.7 ps. The
-chip should time the two reset inputs by the block's own bound of one core
-period rather than by those arcs. Figures that rest on the memories'
-typical-only Liberty view (memory paths, power and IR drop) are estimates.
+The block is signed off. The sign-off command passed every check in both
+modes on the routed block of run ``route_review``, and the project's own
+checks passed on the same database, among them the row check of four abutted
+instances (setup +509 ps at SS, hold +71 ps at FF on the seam paths) and the
+Liberty views against the block's own timing (every figure within 0.6 ps).
+The model writer leaves the common part of the clock tree out of the clock
+pins' pulse width, which overstated it by about 20 ps, so those tables are
+filled from the block's own pulse width checks. Figures that rest on the
+memories' typical-only Liberty view (memory paths, power and IR drop) are
+estimates.

@@ -20,3 +20,7 @@ freeze_place,10,detailed placement,47657,8837,,44.1,0,-9.9,,,route_freeze
 freeze_route,10,detailed route,51053,8837,7798.6,19.8,0,3.9,0,0,route_freeze
 freeze_eco,10,routed ECO,51786,8837,7854.9,19.8,0,9.7,0,0,route_freeze
 signoff_freeze,10,whole sign-off (--record),51786,8837,7854.9,24.5,0,9.1,0,0,route_freeze
+review_place,10,detailed placement,47695,8851,,64.7,0,-9.9,,,route_review
+review_route,10,detailed route,50636,8851,7804.9,21.2,0,6.1,0,0,route_review
+review_eco,10,routed ECO,51399,8851,7861.6,21.0,0,9.8,0,0,route_review
+signoff_review,10,whole sign-off (--record),51399,8851,7861.6,25.9,0,9.5,0,0,route_review
