@@ -35,7 +35,7 @@ are estimates.
 | West against east port registers | <= 40 ps | 7.0 ps at SS, 6.4 ps at FF | clock report |
 | Port registers against the mean | <= 20 ps | 9.6 ps worst (west, FF) | clock report |
 | SLVT share | <= 32% | 12.9% of 51,399 cells | own check `vt_mix` |
-| Utilization at RTL freeze | 54% | 54.4% | own check `utilization` |
+| Utilization at RTL freeze | 54% | 54.4% placed, 56.4% routed | own check `utilization`, sign-off placement |
 | Static IR drop per rail | <= 2% | 1.63% (estimate) | sign-off ir |
 | Signal layers | M1 to M6 | no signal on M7 or above | sign-off routing |
 | East pins on the west partner's track | all | 117 of 117 | own check `pin_pairing` |
@@ -57,7 +57,9 @@ modes, made with `--record` so that it wrote `runs/signoff.csv`, ended in
 SIGNOFF PASS, and all eight of the project's own checks passed on the same
 database (Vt mix, utilization, pin pairing, memory power, Liberty arcs, row
 seams, scan shift and the four-state reset simulation). `signoff/pending`
-lists no open item.
+lists no failing item. It keeps one note: the locked limits give the planned
+size as 104,000 cells, twice the requirements' plan of about 52,000, which
+the block meets either way.
 
 The Liberty views are written by the layout tool's timing-model writer, which
 leaves out the common-tree credit in the clock pins' pulse width. Those two
