@@ -135,17 +135,30 @@ module agc
 
   // The port registers run on the ungated clock, so they sit on the main
   // tree with the other port registers and see the reset at every edge.
-  logic north_load;
+  // They hold their outputs inverted, because the kit's flops have an
+  // inverted output alone and a pin should see no gate after its flop.
+  logic       north_load;
+  logic       out_valid_n;
+  logic       out_strobe_n;
+  logic [4:0] out_chan_n;
+  logic [9:0] out_i_n;
+  logic [9:0] out_q_n;
 
   assign north_load = interp_c2 & ~rst_core;
 
   always_ff @(posedge clk) begin
-    out_valid  <= north_load;
-    out_strobe <= north_load & ontime_c2;
-    out_chan   <= north_load ? sweep_chan[5*slot_c2 +: 5] : 5'd0;
-    out_i      <= north_load ? level[0] : 10'd0;
-    out_q      <= north_load ? level[1] : 10'd0;
+    out_valid_n  <= ~north_load;
+    out_strobe_n <= ~(north_load & ontime_c2);
+    out_chan_n   <= ~(north_load ? sweep_chan[5*slot_c2 +: 5] : 5'd0);
+    out_i_n      <= ~(north_load ? level[0] : 10'd0);
+    out_q_n      <= ~(north_load ? level[1] : 10'd0);
   end
+
+  assign out_valid  = ~out_valid_n;
+  assign out_strobe = ~out_strobe_n;
+  assign out_chan   = ~out_chan_n;
+  assign out_i      = ~out_i_n;
+  assign out_q      = ~out_q_n;
 
   // The detector and the gain update read a copy of the sample, so the north
   // port registers drive their pins alone and the chip's load on them stays

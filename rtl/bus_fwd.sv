@@ -12,15 +12,17 @@ module bus_fwd (
 );
 
   // Port registers
+  // The kit's flops have an inverted output alone, so the east registers hold
+  // the bus inverted and drive their pins from that output with no gate.
   logic [99:0] west;
-  logic [99:0] east;
+  logic [99:0] east_n;
 
   always_ff @(posedge clk) begin
-    west <= bus_in;
-    east <= west;
+    west   <= bus_in;
+    east_n <= ~west;
   end
 
-  assign bus_out = east;
+  assign bus_out = ~east_n;
 
   // Lane tap
   logic [24:0] lane;

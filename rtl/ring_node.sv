@@ -118,20 +118,22 @@ module ring_node (
   // East port registers
   // ==========================================================================
 
-  logic        east_valid;
-  logic [15:0] east_data;
+  // The east registers hold their words inverted, so that the kit's flops
+  // drive the pins from their inverted output with no gate.
+  logic        east_valid_n;
+  logic [15:0] east_data_n;
 
   always_ff @(posedge ring_clk) begin
-    east_valid <= accept;
+    east_valid_n <= ~accept;
     if (take_header)
-      east_data <= header_out;
+      east_data_n <= ~header_out;
     else if (pending_read)
-      east_data <= reg_read_data;
+      east_data_n <= ~reg_read_data;
     else
-      east_data <= west_data;
+      east_data_n <= ~west_data;
   end
 
-  assign ring_out_valid = east_valid;
-  assign ring_out_data  = east_data;
+  assign ring_out_valid = ~east_valid_n;
+  assign ring_out_data  = ~east_data_n;
 
 endmodule
