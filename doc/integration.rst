@@ -223,10 +223,10 @@ in the block specification, section 11.
 ================
 
 The block is signed off. The sign-off command passed every check in both
-modes on the routed block of run ``route_review``, and the project's own
+modes on the routed block of run ``route_ports``, and the project's own
 checks passed on the same database, among them the row check of four abutted
-instances (setup +509 ps at SS, hold +71 ps at FF on the seam paths) and the
-Liberty views against the block's own timing (every figure within 0.6 ps).
+instances (setup +533 ps at SS, hold +59 ps at FF on the seam paths) and the
+Liberty views against the block's own timing (every figure within 0.7 ps).
 The model writer leaves the common part of the clock tree out of the clock
 pins' pulse width, which overstated it by about 20 ps, so those tables are
 filled from the block's own pulse width checks. Figures that rest on the

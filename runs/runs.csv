@@ -24,3 +24,7 @@ review_place,10,detailed placement,47695,8851,,64.7,0,-9.9,,,route_review
 review_route,10,detailed route,50636,8851,7804.9,21.2,0,6.1,0,0,route_review
 review_eco,10,routed ECO,51399,8851,7861.6,21.0,0,9.8,0,0,route_review
 signoff_review,10,whole sign-off (--record),51399,8851,7861.6,25.9,0,9.5,0,0,route_review
+ports_place,10,detailed placement,47084,8851,,48.0,0,-9.9,,,route_ports
+ports_route,10,detailed route,50319,8851,7831.0,21.3,0,-3.6,0,0,route_ports
+ports_eco,10,routed ECO,51056,8851,7887.8,21.4,0,10.1,0,0,route_ports
+signoff_ports,10,whole sign-off (--record),51056,8851,7887.8,27.6,0,9.6,0,0,route_ports

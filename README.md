@@ -12,41 +12,41 @@ runs at 889 ps (1.125 GHz); configuration comes over a register ring at 10 ns.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed block of run `route_review`, 159.4 x 106.4 um: the five history
+The picture shows the routed block of run `route_ports`, 159.4 x 106.4 um: the five history
 register files in two facing columns around the MAC channel on the west side,
 the FFT delay line in the south-east and the back end under the north pins
 (written by `flow/route_picture.tcl`, `make route_picture`).
 
 ## Targets and results
 
-The figures below come from the whole sign-off run `signoff_review`
-(`runs/route_review.rst`), the clock report and the project's own checks on
-the same database, built from commit `e876f53`, whose RTL is the frozen one.
+The figures below come from the whole sign-off run `signoff_ports`
+(`runs/route_ports.rst`), the clock report and the project's own checks on
+the same database, built from commit `c28309d`, whose RTL is the frozen one.
 Figures that touch the register files rest on their typical-only Liberty and
 are estimates.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 27 ps uncertainty | >= 0 | +25.9 ps | sign-off slack |
-| Hold at FF | >= 0 | +9.5 ps | sign-off slack |
+| Setup at SS, 5% OCV, 27 ps uncertainty | >= 0 | +27.6 ps | sign-off slack |
+| Hold at FF | >= 0 | +9.6 ps | sign-off slack |
 | Sustained input rate | >= 562 MS/s | 562.4 MS/s | bench, workload run |
-| Clock insertion at SS | <= 350 ps | 253.0 ps (clk), 212.8 ps (ring_clk) | clock report |
-| Clock skew | <= 80 ps | 15.7 ps at SS, 19.1 ps at FF | clock report |
-| West against east port registers | <= 40 ps | 7.0 ps at SS, 6.4 ps at FF | clock report |
-| Port registers against the mean | <= 20 ps | 9.6 ps worst (west, FF) | clock report |
-| SLVT share | <= 32% | 12.9% of 51,399 cells | own check `vt_mix` |
-| Utilization at RTL freeze | 54% | 54.4% placed, 56.4% routed | own check `utilization`, sign-off placement |
+| Clock insertion at SS | <= 350 ps | 253.4 ps (clk), 245.3 ps (ring_clk) | clock report |
+| Clock skew | <= 80 ps | 24.1 ps at SS, 22.0 ps at FF | clock report |
+| West against east port registers | <= 40 ps | 4.2 ps at SS, 6.4 ps at FF | clock report |
+| Port registers against the mean | <= 20 ps | 8.0 ps worst (north, SS) | clock report |
+| SLVT share | <= 32% | 14.0% of 51,056 cells | own check `vt_mix` |
+| Utilization at RTL freeze | 54% | 54.2% placed, 56.6% routed | own check `utilization`, sign-off placement |
 | Static IR drop per rail | <= 2% | 1.63% (estimate) | sign-off ir |
 | Signal layers | M1 to M6 | no signal on M7 or above | sign-off routing |
 | East pins on the west partner's track | all | 117 of 117 | own check `pin_pairing` |
 | Memory power taken for IR | >= 2 mW each | 6.05 mW lowest (estimate) | own check `memory_power` |
-| Liberty views against the routed block | within 10 ps | 0 of 6,816 figures over, worst 0.57 ps | own check `liberty_arcs` |
-| Seam paths of four abutted instances | >= 0 | setup +509 ps at SS, hold +71 ps at FF | own check `row_seams` |
-| Cells (planned about 52,000) | | 44,904 synthesized, 51,399 routed | sign-off size, flow report |
+| Liberty views against the routed block | within 10 ps | 0 of 6,816 figures over, worst 0.61 ps | own check `liberty_arcs` |
+| Seam paths of four abutted instances | >= 0 | setup +533 ps at SS, hold +59 ps at FF | own check `row_seams` |
+| Cells (planned about 52,000) | | 44,534 synthesized, 51,056 routed | sign-off size, placement |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off mutants |
-| Coverage | 90% | 98.3% lines, 96.0% branches | sign-off coverage |
+| Coverage | 90% | 98.3% lines, 95.9% branches | sign-off coverage |
 
-Total power in the workload is 63.7 mW, of which the six register files take
+Total power in the workload is 64.2 mW, of which the six register files take
 36.7 mW (estimate). The die is 159.408 x 106.380 um (16,958 um2) and the core
 156.816 x 104.220 um (16,343 um2).
 
@@ -70,15 +70,16 @@ The RTL was first frozen at commit `a6084b9`. A second review of the plan
 found four cases that needed RTL changes (ring packet framing, the commit
 wait limit, the engine restart on a lane change, synchronized reset
 assertion; see the review table in `doc/design_review.rst` and
-`runs/route_review.rst`), so the freeze was lifted for them. The RTL is frozen
-again at commit `e876f53`. Later changes to the RTL go through an ECO as the
-requirements describe.
+`runs/route_review.rst`), so the freeze was lifted for them. An audit of the
+output pins then found an inverter between every output register and its pin,
+which the registers' inverted storage removed (`runs/route_ports.rst`). The
+RTL is frozen again at commit `c28309d`. Later changes to the RTL go through
+an ECO as the requirements describe.
 
 Noticed and left as they are: four mutants survive, one that changes only a
 clock gate's opening and three that no input within the specification's
-reset rules can show (reasoned in `runs/route_review.rst`). The north output
-flops have only an inverted output, so an inverter may stand between flop and
-pin (not audited). Most hold buffers sit on scan paths between neighbouring
+reset rules can show (reasoned in `runs/route_review.rst`). Placement repair
+drives the five `out_chan` pins through an inverter pair. Most hold buffers sit on scan paths between neighbouring
 flops. The lock flag is not reliable with all 64 bins loaded.
 
 ## Using the repository
