@@ -349,9 +349,10 @@ foreach scan_input $scan_inputs scan_output $scan_outputs {
       set net [[$inst findITerm SI] getNet]
     } elseif {[string match {BUF*} [[$inst getMaster] getName]] || [string match {HB*} [[$inst getMaster] getName]]} {
       set net [[$inst findITerm A] getNet]
-    } elseif {[string match {INV*} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^(CK)?INV} [[$inst getMaster] getName]]} {
       # Setup repair may split a functional net that also feeds a scan input
-      # with an inverter pair.
+      # with an inverter pair, and synthesis may take a clock inverter for
+      # one.
       set net [[$inst findITerm A] getNet]
     } else {
       lappend chain_faults "[$scan_output getName] passes [$inst getName]"
