@@ -90,3 +90,8 @@ The clock report at SS gives an insertion delay of 253.4 ps for ``clk`` and
 bus registers (6.4 ps at FF) and at most 8.0 ps between a port register and
 its clock's mean. The seam hold margin fell from +71.3 to +58.7 ps, because
 the east registers now reach their pins one gate sooner.
+
+A ``make signoff`` from a clean checkout of commit ``f16c1cf`` then rebuilt
+everything from synthesis and repeated each figure exactly (setup
+0.027606 ns, hold 0.0096 ns), with the record check matching all 17 recorded
+figures and all eight own checks passing, in 23 minutes at 8 threads.

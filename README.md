@@ -56,8 +56,11 @@ The block is signed off at the figures above. The whole sign-off run in both
 modes, made with `--record` so that it wrote `runs/signoff.csv`, ended in
 SIGNOFF PASS, and all eight of the project's own checks passed on the same
 database (Vt mix, utilization, pin pairing, memory power, Liberty arcs, row
-seams, scan shift and the four-state reset simulation). `signoff/pending`
-lists no failing item. It keeps one note: the locked limits give the planned
+seams, scan shift and the four-state reset simulation). A `make signoff` from
+a clean checkout of commit `f16c1cf`, with an empty home folder, rebuilt the
+block and repeated every figure exactly: SIGNOFF PASS with the record check
+matching `runs/signoff.csv`, and all eight own checks passed (23 minutes at 8
+threads). `signoff/pending` lists no failing item. It keeps one note: the locked limits give the planned
 size as 104,000 cells, twice the requirements' plan of about 52,000, which
 the block meets either way.
 
