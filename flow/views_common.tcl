@@ -52,3 +52,29 @@ proc block_is_routed {} {
   }
   return 0
 }
+
+# Least pulse width slack of the registers on each clock and edge (rise for
+# the high pulse), keyed by clock name and edge
+proc least_pulse_slack {} {
+  sta::with_output_to_variable report {
+    report_check_types -min_pulse_width -format end -max_count 1000000
+  }
+  set least [dict create]
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+) \((high|low)\)\s+\S+\s+\S+\s+(-?[\d.]+)} $line -> pin side slack]} {
+      continue
+    }
+    set found [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+    if {[llength $found] != 1} {
+      error "the pulse width report names $pin, which is no single pin"
+    }
+    set edge [expr {$side eq "high" ? "rise" : "fall"}]
+    foreach clock [get_property $found clocks] {
+      set key [list [get_name $clock] $edge]
+      if {![dict exists $least $key] || $slack < [dict get $least $key]} {
+        dict set least $key $slack
+      }
+    }
+  }
+  return $least
+}

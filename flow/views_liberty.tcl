@@ -64,30 +64,6 @@ foreach clock [all_clocks] {
   }
 }
 
-proc least_pulse_slack {} {
-  sta::with_output_to_variable report {
-    report_check_types -min_pulse_width -format end -max_count 1000000
-  }
-  set least [dict create]
-  foreach line [split $report \n] {
-    if {![regexp {^(\S+) \((high|low)\)\s+\S+\s+\S+\s+(-?[\d.]+)} $line -> pin side slack]} {
-      continue
-    }
-    set found [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
-    if {[llength $found] != 1} {
-      error "the pulse width report names $pin, which is no single pin"
-    }
-    set edge [expr {$side eq "high" ? "rise" : "fall"}]
-    foreach clock [get_property $found clocks] {
-      set key [list [get_name $clock] $edge]
-      if {![dict exists $least $key] || $slack < [dict get $least $key]} {
-        dict set least $key $slack
-      }
-    }
-  }
-  return $least
-}
-
 set slews [lsort -unique -real [concat {*}[lmap table $width_tables {lindex $table 3}]]]
 set widths [dict create]
 foreach slew $slews {
@@ -104,7 +80,7 @@ foreach table [lsort -decreasing -integer -index {4 0} $width_tables] {
   set half [expr {[get_property [lindex [get_clocks $clock_name] 0] period] / 2.0}]
   set values {}
   foreach slew $table_slews {
-    set least [dict get $widths [lindex $slews [lsearch -real $slews $slew]]]
+    set least [dict get $widths $slew]
     if {![dict exists $least [list $clock_name $side]]} {
       error "no register of $clock_name has a pulse width check"
     }

@@ -179,30 +179,11 @@ proc block_clock_figures {point} {
 
   # Each register's pulse width check, moved to the clock pin by the
   # distortion of the tree, which its slack holds.
-  sta::with_output_to_variable text {
-    report_check_types -min_pulse_width -format end -max_count 1000000
-  }
-  set least [dict create]
-  foreach line [split $text \n] {
-    if {![regexp {^(\S+) \((high|low)\)\s+\S+\s+\S+\s+(-?[\d.]+)} $line -> pin side slack]} {
-      continue
-    }
-    set found [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
-    if {[llength $found] != 1} {
-      error "the pulse width report names $pin, which is no single pin"
-    }
-    foreach clock [get_property $found clocks] {
-      set key [list [get_name $clock] $side]
-      if {![dict exists $least $key] || $slack < [dict get $least $key]} {
-        dict set least $key $slack
-      }
-    }
-  }
   set sources [clock_sources]
-  dict for {key slack} $least {
-    lassign $key clock_name side
+  dict for {key slack} [least_pulse_slack] {
+    lassign $key clock_name edge
     set half [expr {[get_property [lindex [get_clocks $clock_name] 0] period] / 2.0}]
-    lappend lines [list $point [dict get $sources $clock_name] width [expr {$side eq "high" ? "rise" : "fall"}] [expr {$half - $slack}]]
+    lappend lines [list $point [dict get $sources $clock_name] width $edge [expr {$half - $slack}]]
   }
   return $lines
 }
