@@ -376,16 +376,6 @@ def run(samples, commits, coef, taps, history=None, trace=False):
     result = Result()
     for frame in range(frames):
 
-        # Engine restart at the end of this frame
-        lane = active.lane
-        for writes in pending.get(frame, []):
-            image = dict(shadow)
-            apply_writes(image, writes)
-            lane = Settings(image).lane
-        if frame >= 0 and pending.get(frame) and lane != active.lane:
-            result.restart_frame = frame
-            break
-
         # Commit at the previous boundary
         for writes in pending.get(frame - 1, []):
             apply_writes(shadow, writes)
@@ -394,6 +384,15 @@ def run(samples, commits, coef, taps, history=None, trace=False):
                 if settings.enable[slot] != active.enable[slot] or settings.bin[slot] != active.bin[slot]:
                     slots[slot].restart(settings.gain0)
             active = settings
+
+        # A commit at the end of this frame that changes the lane restarts the
+        # engine, and this frame is not swept
+        image = dict(shadow)
+        for writes in pending.get(frame, []):
+            apply_writes(image, writes)
+        if Settings(image).lane != active.lane:
+            result.restart_frame = frame
+            break
 
         # Sweep
         for slot in range(SLOTS):
