@@ -60,14 +60,18 @@ seams, scan shift and the four-state reset simulation). A `make signoff` from
 a clean checkout of commit `f16c1cf`, with an empty home folder, rebuilt the
 block and repeated every figure exactly: SIGNOFF PASS with the record check
 matching `runs/signoff.csv`, and all eight own checks passed (23 minutes at 8
-threads). `signoff/pending` lists no failing item. It keeps one note: the locked limits give the planned
-size as 104,000 cells, twice the requirements' plan of about 52,000, which
-the block meets either way.
+threads).
+
+Closed: every check of the sign-off command in both modes, and all eight own
+checks. Open: nothing fails, and `signoff/pending` lists no failing item. It
+keeps one note: the locked limits give the planned size as 104,000 cells,
+twice the requirements' plan of about 52,000, which the block meets either
+way.
 
 The Liberty views are written by the layout tool's timing-model writer, which
 leaves out the common-tree credit in the clock pins' pulse width. Those two
-tables are filled from the block's own pulse width checks (`flow/views_liberty.tcl`),
-and every other arc is the writer's own.
+tables are filled from the block's own pulse width checks
+(`flow/views_liberty.tcl`), and every other arc is the writer's own.
 
 The RTL was first frozen at commit `a6084b9`. A second review of the plan
 found four cases that needed RTL changes (ring packet framing, the commit
@@ -82,8 +86,12 @@ an ECO as the requirements describe.
 Noticed and left as they are: four mutants survive, one that changes only a
 clock gate's opening and three that no input within the specification's
 reset rules can show (reasoned in `runs/route_review.rst`). Placement repair
-drives the five `out_chan` pins through an inverter pair. Most hold buffers sit on scan paths between neighbouring
-flops. The lock flag is not reliable with all 64 bins loaded.
+drives the five `out_chan` pins through an inverter pair. Most hold buffers
+sit on scan paths between neighbouring flops. The lock flag is not reliable
+with all 64 bins loaded. In the ring node the data word's test of the valid
+history is redundant with the header flag, and the back-end units take the
+engine reset on ports still named `rst_core`; both were left so as not to
+reopen the frozen RTL.
 
 ## Using the repository
 
