@@ -66,3 +66,8 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_input_msps"
 min = 562
+
+# Outline at RTL freeze, 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16958
