@@ -163,6 +163,61 @@ The overflow flag is cleared by a core reset and by a commit whose ``COMMIT``
 write had bit 0 set. A read of a shadow register returns the value last
 written, which the core uses only after the next commit.
 
+4.3 Lock flag
+-------------
+
+The lock flag of slot ``s`` (``STATUS`` bit ``8 + s``) is set while the
+slot's lock average is at or above ``LOCK_THR`` (block specification, section
+3.6). It is cleared whenever the slot starts again, at a commit that
+enables the slot or changes its bin, at a core reset and at an engine
+restart (block specification, section 7.3). The flag is reliable when the bins on both sides
+of each wanted channel are empty. When every bin carries a channel, the band
+edges of both neighbours pass into the bin, so a locked slot can read clear
+and a slot on a wrong step can read set. This is a known weakness of the lock
+detector, and the block is not changed for it in this release.
+
+The table below gives the errors of the flag at the reset loop settings and
+``LOCK_THR`` 10, from run ``lock_flag``. A missed lock is a clear flag on a
+slot whose loop holds its channel's symbol centres, and a false set is a set
+flag on a slot with a wrong step or on an empty bin. Read rates count reads
+from 156 us (8 MHz) or 250 us (6 MHz) after the slot starts.
+
+=====================================  ==========  ============  ==========  ============
+Figure                                 8 MHz full  8 MHz sparse  6 MHz full  6 MHz sparse
+=====================================  ==========  ============  ==========  ============
+Flag first set, 99% of locking slots   130 us      74 us         231 us      109 us
+Missed lock, one read                  7.6%        0.00%         19.9%       0.25%
+False set, one read                    6.9%        0.03%         7.8%        0.01%
+Missed lock, 5 of 9 reads 40 us apart  0.36%       0.00%         4.7%        0.00%
+False set, 5 of 9 reads 40 us apart    0.05%       0.00%         0.59%       0.00%
+Wrong step or empty bin, ever set      93%         3.9%          95%         1.0%
+=====================================  ==========  ============  ==========  ============
+
+The last line counts slots that set the flag at some time within 500 us
+(8 MHz) or 667 us (6 MHz) from their start. Firmware should read the flag as
+follows.
+
+1. Take the first read no earlier than 250 us after the ``COMMIT`` that
+   starts the slot, or after the first lane sample that follows a core reset
+   or an engine restart.
+2. In a sparse band, where both neighbouring bins of every wanted channel are
+   empty, one set read shows lock. On the 6 MHz raster a locked slot reads
+   clear now and then (0.25% of reads), so a clear read is confirmed by
+   reading again.
+3. In a fully loaded band the flag is advisory. A lock is taken only when at
+   least 5 of 9 reads, 40 us or more apart, show the flag set. Even then the
+   flag does not show a loop that follows the symbol rate more than 0.15
+   symbol off centre, and it read set in 57% to 74% of such frames.
+4. A ``GAIN`` more than 1.7 times the median ``GAIN`` of the instance's locked
+   slots shows an empty bin, whatever the flag reads. In the run, slots on a
+   channel read 0.71 to 1.36 times that median and slots on an empty bin 2.11
+   times or more, with channel levels within 2 dB of each other.
+5. A slot on a wrong step sets its flag at times in a fully loaded band, so
+   the flag cannot replace a read-back of the steps written.
+
+A commit that changes only a slot's step does not restart the slot, and its
+lock average and flag carry over. The run does not cover that case.
+
 5 Front End
 ===========
 
