@@ -19,6 +19,10 @@ TOP   := chn
 RTL_FILES   := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 RESET_PORTS := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(d["reset"]["port"], *(r["port"] for r in d["more_resets"]))')
 
+# A stage depends on the stamps of its inputs. A stamp is rewritten only when
+# its file's content changes, so touching a file reruns nothing.
+stamps = $(patsubst %,$(BUILD)/stamps/%.sha,$(1))
+
 include tools/tools.mk
 -include flow/layout.mk
 -include flow/finish.mk
@@ -26,7 +30,7 @@ include tools/tools.mk
 
 LAYOUT_DIR ?= $(BUILD)/layout
 
-.PHONY: all coef synth synth_taps eq eq_synth early check check_design check_assertions signoff clean FORCE
+.PHONY: all coef synth synth_taps eq eq_synth early check check_design check_assertions check_model signoff clean FORCE
 
 all: synth synth_taps eq early
 
@@ -34,10 +38,7 @@ all: synth synth_taps eq early
 # Content stamps
 # -----------------------------------------------------------------------------
 
-# A stage depends on the stamps of its inputs. A stamp is rewritten only when
-# its file's content changes, so touching a file reruns nothing.
-stamps = $(patsubst %,$(BUILD)/stamps/%.sha,$(1))
-
+# A stamp is rewritten only when its file's content changes.
 $(BUILD)/stamps/%.sha: % FORCE
 	@mkdir -p $(@D)
 	@sha256sum $< > $@.new
@@ -169,12 +170,22 @@ check_assertions: $(CELL_MODELS)
 	echo "PASS assertions: $(words $(BENCH_RUNS)) bench runs with the RTL assertions in force"
 
 # -----------------------------------------------------------------------------
+# Model
+# -----------------------------------------------------------------------------
+
+# The model rebuilds the coefficient package and every committed test case,
+# from random, all-ones and full-scale histories, and compares them.
+check_model:
+	python3 model/prototype.py --check
+	python3 model/cases.py --check
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
 # Each check runs even when an earlier one fails, and the last line counts
 # them. The flow runs through detailed placement, with the chains stitched.
-CHECKS := check_design check_assertions eq early check_floorplan
+CHECKS := check_design check_assertions check_model eq early check_floorplan
 
 check:
 	@passed=0; failed=0; \

@@ -18,10 +18,10 @@ export FINAL_DIR
 # Stages
 # ----------------------------------------------------------------------------
 
-$(LAYOUT_DIR)/cts.odb:        $(LAYOUT_DIR)/place_detail.odb flow/corners.tcl
-$(LAYOUT_DIR)/cts_repair.odb: $(LAYOUT_DIR)/cts.odb flow/corners.tcl
-$(LAYOUT_DIR)/route.odb:      $(LAYOUT_DIR)/cts_repair.odb flow/corners.tcl
-$(LAYOUT_DIR)/eco.odb:        $(LAYOUT_DIR)/route.odb flow/corners.tcl
+$(LAYOUT_DIR)/cts.odb:        $(LAYOUT_DIR)/place_detail.odb $(call stamps,flow/corners.tcl)
+$(LAYOUT_DIR)/cts_repair.odb: $(LAYOUT_DIR)/cts.odb $(call stamps,flow/corners.tcl)
+$(LAYOUT_DIR)/route.odb:      $(LAYOUT_DIR)/cts_repair.odb $(call stamps,flow/corners.tcl)
+$(LAYOUT_DIR)/eco.odb:        $(LAYOUT_DIR)/route.odb $(call stamps,flow/corners.tcl)
 
 $(FINISH_STAGES): %: $(LAYOUT_DIR)/%.odb
 
@@ -29,18 +29,18 @@ $(FINISH_STAGES): %: $(LAYOUT_DIR)/%.odb
 # Final layout and GDS
 # ----------------------------------------------------------------------------
 
-$(FINAL_DIR)/$(TOP).odb: flow/final.tcl $(LAYOUT_DIR)/eco.odb $(FINISH_COMMON)
+$(FINAL_DIR)/$(TOP).odb: $(call stamps,flow/final.tcl $(FINISH_COMMON)) $(LAYOUT_DIR)/eco.odb
 	@test -n "$(ROUTER)" || { echo "ROUTER is not set"; exit 1; }
 	@mkdir -p $(FINAL_DIR) $(LAYOUT_DIR)/reports
-	$(ROUTER) $< > $(LAYOUT_DIR)/final.log 2>&1 || { tail -n 40 $(LAYOUT_DIR)/final.log; exit 1; }
+	$(ROUTER) flow/final.tcl > $(LAYOUT_DIR)/final.log 2>&1 || { tail -n 40 $(LAYOUT_DIR)/final.log; exit 1; }
 
 $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v: $(FINAL_DIR)/$(TOP).odb ;
 
 final: $(FINAL_DIR)/$(TOP).odb
 
 # The register files have no layout in the kit, so their cells stay empty.
-$(FINAL_DIR)/$(TOP).gds: flow/gds.py $(FINAL_DIR)/$(TOP).def
-	$(PYTHON_EXE) $< --def $(FINAL_DIR)/$(TOP).def --top $(TOP) \
+$(FINAL_DIR)/$(TOP).gds: $(call stamps,flow/gds.py) $(FINAL_DIR)/$(TOP).def
+	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DIR)/$(TOP).def --top $(TOP) \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  $(foreach vt,L SL R,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -68,8 +68,8 @@ clock_report: $(CLOCK_DATABASE)
 	done; \
 	exit $$failed
 
-$(LAYOUT_DIR)/route.png: flow/route_picture.tcl $(FINAL_DIR)/$(TOP).def
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads 4 $< > $(LAYOUT_DIR)/route_picture.log 2>&1 \
+$(LAYOUT_DIR)/route.png: $(call stamps,flow/route_picture.tcl) $(FINAL_DIR)/$(TOP).def
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads 4 flow/route_picture.tcl > $(LAYOUT_DIR)/route_picture.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/route_picture.log; exit 1; }
 
 route_picture: $(LAYOUT_DIR)/route.png

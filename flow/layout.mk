@@ -19,12 +19,12 @@ LAYOUT_STAGES   := floorplan pdn scan_swap place_global scan_stitch place_repair
 # Stages
 # ----------------------------------------------------------------------------
 
-$(LAYOUT_DIR)/%.odb: flow/%.tcl $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/%.odb: $(BUILD)/stamps/flow/%.tcl.sha $(call stamps,$(LAYOUT_COMMON))
 	@test -n "$(ROUTER)" || { echo "ROUTER is not set"; exit 1; }
 	@mkdir -p $(LAYOUT_DIR)/reports
-	$(ROUTER) $< > $(LAYOUT_DIR)/$*.log 2>&1 || { tail -n 40 $(LAYOUT_DIR)/$*.log; exit 1; }
+	$(ROUTER) flow/$*.tcl > $(LAYOUT_DIR)/$*.log 2>&1 || { tail -n 40 $(LAYOUT_DIR)/$*.log; exit 1; }
 
-$(LAYOUT_DIR)/floorplan.odb:    $(NETLIST) $(SDC_FUNC)
+$(LAYOUT_DIR)/floorplan.odb:    $(NETLIST) $(call stamps,$(SDC_FUNC) constraints/chn.sdc)
 $(LAYOUT_DIR)/pdn.odb:          $(LAYOUT_DIR)/floorplan.odb
 $(LAYOUT_DIR)/scan_swap.odb:    $(LAYOUT_DIR)/pdn.odb
 $(LAYOUT_DIR)/place_global.odb: $(LAYOUT_DIR)/scan_swap.odb
@@ -41,8 +41,8 @@ place: place_detail
 # Picture and checks
 # ----------------------------------------------------------------------------
 
-$(LAYOUT_DIR)/place_detail.png: flow/picture.tcl $(LAYOUT_DIR)/place_detail.odb
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads 4 $< > $(LAYOUT_DIR)/picture.log 2>&1 \
+$(LAYOUT_DIR)/place_detail.png: $(call stamps,flow/picture.tcl) $(LAYOUT_DIR)/place_detail.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads 4 flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
 layout_picture: $(LAYOUT_DIR)/place_detail.png

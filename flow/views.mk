@@ -39,16 +39,16 @@ endef
 # Views
 # ----------------------------------------------------------------------------
 
-$(VIEW_DIR)/chn.lef $(VIEW_DIR)/chn.v &: flow/views_abstract.tcl $(VIEW_COMMON) $(VIEW_SOURCE)
-	$(call run_view,$<,abstract,)
+$(VIEW_DIR)/chn.lef $(VIEW_DIR)/chn.v &: $(call stamps,flow/views_abstract.tcl $(VIEW_COMMON)) $(VIEW_SOURCE)
+	$(call run_view,flow/views_abstract.tcl,abstract,)
 	@cat $(VIEW_DIR)/chn_lef.rpt
 
-$(VIEW_CORNERS:%=$(VIEW_DIR)/chn_%.spef): $(VIEW_DIR)/chn_%.spef: flow/views_spef.tcl $(VIEW_COMMON) $(VIEW_SOURCE)
-	$(call run_view,$<,spef_$*,VIEW_CORNER=$*)
+$(VIEW_CORNERS:%=$(VIEW_DIR)/chn_%.spef): $(VIEW_DIR)/chn_%.spef: $(call stamps,flow/views_spef.tcl $(VIEW_COMMON)) $(VIEW_SOURCE)
+	$(call run_view,flow/views_spef.tcl,spef_$*,VIEW_CORNER=$*)
 
-$(VIEW_MODES:%=$(VIEW_DIR)/chn_%.sdc): $(VIEW_DIR)/chn_%.sdc: flow/views_sdc.tcl $(VIEW_COMMON) \
-    constraints/%.sdc constraints/chn.sdc $(VIEW_SOURCE) $(VIEW_DIR)/chn_ss.spef
-	$(call run_view,$<,sdc_$*,VIEW_MODE=$* VIEW_SDC=constraints/$*.sdc)
+$(VIEW_MODES:%=$(VIEW_DIR)/chn_%.sdc): $(VIEW_DIR)/chn_%.sdc: $(call stamps,flow/views_sdc.tcl $(VIEW_COMMON)) \
+    $(BUILD)/stamps/constraints/%.sdc.sha $(call stamps,constraints/chn.sdc) $(VIEW_SOURCE) $(VIEW_DIR)/chn_ss.spef
+	$(call run_view,flow/views_sdc.tcl,sdc_$*,VIEW_MODE=$* VIEW_SDC=constraints/$*.sdc)
 
 # The timing models are written from the functional constraints without
 # their driving cells, which the chip's own drivers replace.
@@ -56,9 +56,9 @@ $(VIEW_DIR)/chn_model.sdc: $(VIEW_DIR)/chn_func.sdc
 	awk '/^set_driving_cell/ { skip = 1 } skip { skip = /\\$$/; next } { print }' $< > $@
 	! grep -q set_driving_cell $@
 
-$(VIEW_CORNERS:%=$(VIEW_DIR)/chn_%.lib): $(VIEW_DIR)/chn_%.lib: flow/views_liberty.tcl $(VIEW_COMMON) \
+$(VIEW_CORNERS:%=$(VIEW_DIR)/chn_%.lib): $(VIEW_DIR)/chn_%.lib: $(call stamps,flow/views_liberty.tcl $(VIEW_COMMON)) \
     $(VIEW_SOURCE) $(VIEW_DIR)/chn_model.sdc $(VIEW_DIR)/chn_%.spef
-	$(call run_view,$<,liberty_$*,VIEW_CORNER=$*)
+	$(call run_view,flow/views_liberty.tcl,liberty_$*,VIEW_CORNER=$*)
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -112,14 +112,14 @@ check_memory_power:
 
 ARC_DIR         := $(CHECK_DIR)/liberty
 
-$(ARC_DIR)/block_%.tsv: scripts/liberty_arcs.tcl $(VIEW_COMMON) $(VIEW_SOURCE) $(VIEW_DIR)/chn_model.sdc $(VIEW_DIR)/chn_%.spef
+$(ARC_DIR)/block_%.tsv: $(call stamps,scripts/liberty_arcs.tcl $(VIEW_COMMON)) $(VIEW_SOURCE) $(VIEW_DIR)/chn_model.sdc $(VIEW_DIR)/chn_%.spef
 	@mkdir -p $(@D)
-	env ARC_ROLE=block VIEW_CORNER=$* ARC_FILE=$@ timeout $(CHECK_TIMEOUT) $(ROUTER) $< > $(@D)/block_$*.log 2>&1 \
+	env ARC_ROLE=block VIEW_CORNER=$* ARC_FILE=$@ timeout $(CHECK_TIMEOUT) $(ROUTER) scripts/liberty_arcs.tcl > $(@D)/block_$*.log 2>&1 \
 	  || { tail -n 20 $(@D)/block_$*.log; exit 1; }
 
-$(ARC_DIR)/view_%.tsv: scripts/liberty_arcs.tcl $(VIEW_COMMON) $(VIEW_DIR)/chn_%.lib $(VIEW_DIR)/chn_model.sdc
+$(ARC_DIR)/view_%.tsv: $(call stamps,scripts/liberty_arcs.tcl $(VIEW_COMMON)) $(VIEW_DIR)/chn_%.lib $(VIEW_DIR)/chn_model.sdc
 	@mkdir -p $(@D)
-	env ARC_ROLE=view VIEW_CORNER=$* ARC_FILE=$@ timeout $(CHECK_TIMEOUT) $(ROUTER) $< > $(@D)/view_$*.log 2>&1 \
+	env ARC_ROLE=view VIEW_CORNER=$* ARC_FILE=$@ timeout $(CHECK_TIMEOUT) $(ROUTER) scripts/liberty_arcs.tcl > $(@D)/view_$*.log 2>&1 \
 	  || { tail -n 20 $(@D)/view_$*.log; exit 1; }
 
 check_liberty: $(foreach corner,$(VIEW_CORNERS),$(ARC_DIR)/block_$(corner).tsv $(ARC_DIR)/view_$(corner).tsv)
