@@ -14,7 +14,8 @@ set_routing_layers -signal $signal_layers -clock $clock_tree_layers
 
 # Every port meets a buffer first. The asynchronous resets go straight to
 # their synchronizers and are the ports that can lack one. Repair would
-# take such a buffer out again, so it is kept.
+# take such a buffer out again, so it is kept. A port net that placement kept
+# from repair stays kept on both sides of its new buffer.
 foreach bterm [[design_block] getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
@@ -31,10 +32,19 @@ foreach bterm [[design_block] getBTerms] {
     }
   }
   if {!$buffered} {
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer \
       -buffer_name [string map {[ _ ] {}} [$bterm getName]]_port \
       -net_name [string map {[ _ ] {}} [$bterm getName]]_port]
     set_dont_touch $buffer
+    if {$kept} {
+      foreach iterm [[[design_block] findInst [get_full_name $buffer]] getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          [$iterm getNet] setDoNotTouch 1
+        }
+      }
+    }
   }
 }
 

@@ -33,6 +33,30 @@ global_placement \
   -density $place_density
 
 # ----------------------------------------------------------------------------
+# North port registers
+# ----------------------------------------------------------------------------
+
+# The placer pulls a north port register towards its input logic, and in one
+# run left the out_chan registers 37 um below their pins. Setup repair then
+# split that slow port net with an inverter pair. Each register is moved under
+# its pin, three rows deep in pin order, and detailed placement legalizes it.
+set row_height [[[lindex [[design_block] getRows] 0] getSite] getHeight]
+set core_top [[[design_block] getCoreArea] yMax]
+set index 0
+foreach bterm [ports_in_order $north_ports] {
+  set register [driver_of [$bterm getNet]]
+  if {$register eq "" || ![string match {SDF*} [[$register getMaster] getName]]} {
+    error "[$bterm getName] is not driven by its register"
+  }
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax] - [[$register getMaster] getWidth]) / 2}]
+  set y [expr {$core_top - (1 + $index % 3) * $row_height}]
+  $register setLocation $x $y
+  incr index
+}
+puts "port registers: $index moved under their north pins"
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 

@@ -8,6 +8,13 @@ open_stage scan_stitch
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# No repair may put a gate between an output register and its pin. The
+# inputs stay open to hold repair: with their minimum delay of zero against
+# the mean clock arrival, a port buffer alone misses hold by about 29 ps at FF.
+foreach bterm [ports_in_order [concat $east_ports $north_ports]] {
+  [$bterm getNet] setDoNotTouch 1
+}
+
 # The glue logic of the top level and every new buffer belong to no unit, yet
 # placement and repair put some of them inside a fence, and legalization would
 # push them out of it, far from their loads. Each joins the region whose box

@@ -25,6 +25,7 @@ set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t
 
 # Outline, in um
 set target_utilization  0.54
+set utilization_margin  0.02
 set repair_allowance    0.01
 set aspect_ratio        1.5
 set die_step_x          0.432

@@ -2,9 +2,11 @@
 # check_utilization.tcl: cells, taps and macros over the core area
 # ============================================================================
 
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
 set database  $::env(CHECK_DB)
-set target    54.0
-set tolerance 2.0
+set target    [expr {100.0 * $target_utilization}]
+set tolerance [expr {100.0 * $utilization_margin}]
 
 read_db $database
 
