@@ -118,7 +118,8 @@ consecutive cycles (block specification, section 5.3).
 
 While ``out_valid`` is low, ``out_strobe``, ``out_chan``, ``out_i`` and
 ``out_q`` are zero. The outputs of one frame appear in slot order, at most one
-a cycle.
+a cycle. The output of slot ``s`` leaves ``12 + s`` ``clk`` cycles after the
+frame boundary that starts its sweep (block specification, section 5.4).
 
 2 Registers
 ===========

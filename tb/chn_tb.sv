@@ -251,6 +251,7 @@ module chn_tb;
   longint      feed_first      = 0;
   longint      feed_last       = 0;
   longint      feed_total      = 0;
+  logic [3:0]  fed_lanes       = 4'b0000;
 
   // All core-side inputs change on the falling edge, so the rising edge sees
   // them settled and the reset synchronizer count is exact. A reset pulse
@@ -312,6 +313,7 @@ module chn_tb;
         word[25 * lane + 24] = 1'b0;
     end
 
+    fed_lanes = present ? sample_lanes : 4'b0000;
     if (present) begin
       if (feed_total == 0)
         feed_first = cycle + 1;
@@ -392,6 +394,7 @@ module chn_tb;
     logic [47:0] entry;
 
     output_total++;
+    latency_window(word, at);
     case (north_mode)
       NORTH_STREAM: begin
         if (stream_index >= expect_count) begin
@@ -404,6 +407,7 @@ module chn_tb;
                            expect_frame(entry), expect_slot(entry), output_text(word),
                            output_text(expect_output(entry))));
           sweep_check(int'(expect_frame(entry)), int'(expect_slot(entry)), at);
+          latency_exact(int'(expect_frame(entry)), int'(expect_slot(entry)), at);
           slot_model_output(int'(expect_slot(entry)), word);
         end
         stream_index++;
@@ -429,6 +433,7 @@ module chn_tb;
 
   always @(posedge clk) begin : core_check
     cycle++;
+    latency_step();
 
     // Bus crossing, two cycles exactly
     if (cycle > 2 && bus_out !== bus_seen[1])
@@ -466,6 +471,7 @@ module chn_tb;
     track_index  = 0;
     track_ok     = 1'b1;
     track_frame  = -1;
+    stream_boundaries_clear();
   endfunction
 
   // Outputs of frames up to three before the last whole input frame must be out.
@@ -541,8 +547,9 @@ module chn_tb;
   int candidate_frame = -1;
 
   task automatic check_candidates(bit with_old);
-    int    match_count;
-    string names;
+    int          match_count;
+    string       names;
+    logic [47:0] entry;
 
     match_count     = 0;
     names           = "";
@@ -564,6 +571,14 @@ module chn_tb;
                      feed_index / 32));
     else
       note($sformatf("%0d outputs match:%s", record_count, names));
+
+    // Output times against the boundaries, by the frames of the last match
+    if (candidate_frame >= 0)
+      other_count = load_expect($sformatf("%sexpect_g%03d.hex", case_dir, candidate_frame), 1'b1);
+    for (int index = 0; index < record_count && match_count > 0; index++) begin
+      entry = (candidate_frame >= 0) ? other_mem[index] : expect_mem[index];
+      latency_exact(int'(expect_frame(entry)), int'(expect_slot(entry)), record_cycle[index]);
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -836,6 +851,9 @@ module chn_tb;
       if (address == REG_COMMIT) begin
         commit_pending = 1'b1;
         commit_bit     = data[0];
+        latency_commit($realtime - RING_PERIOD_NS, shadow_model[REG_LANE][1:0]);
+      end else begin
+        latency_request_low();
       end
     end
 
@@ -1358,6 +1376,338 @@ module chn_tb;
   task automatic watchdog_set(real cycles);
     watchdog_limit_ns = $realtime + cycles * period_ns + 50000.0;
   endtask
+
+  // --------------------------------------------------------------------------
+  // Frame boundary prediction
+  // --------------------------------------------------------------------------
+
+  // The engine schedule is replayed from the lane samples that the bench
+  // drives, rst_n and the commits that the node takes. That gives every frame
+  // boundary and the eight-cycle window in which its sweep leaves.
+  //
+  // A commit request reaches the core two to three edges after it rises, so
+  // two cases stay open. A lane change whose request rises at most
+  // REQUEST_UNSURE edges before a boundary may restart the engine there or at
+  // the next boundary, and outputs in the window of the first are allowed but
+  // not counted. A boundary at the end of a commit's wait, or a sample on the
+  // lane within LATE_UNSURE edges of the restart that the wait causes, stops
+  // the prediction until the next core reset. The summary counts both.
+  localparam int WARM_FRAMES    = 2 * TAPS - 1;
+  localparam int REQUEST_UNSURE = 4;
+  localparam int LATE_UNSURE    = 6;
+  localparam int WINDOW_SWEPT   = 0;
+  localparam int WINDOW_UNSWEPT = 1;
+  localparam int WINDOW_EITHER  = 2;
+
+  typedef struct {
+    longint boundary;
+    int     frame;
+    int     kind;
+    longint last;
+  } window_t;
+
+  window_t    window_queue  [$];
+  longint     boundary_edge [int];
+
+  // Schedule
+  bit         model_reset      = 1'b1;
+  bit         model_lost       = 1'b0;
+  bit         bus_sample       = 1'b0;
+  longint     bus_ignore_until = 0;
+  longint     bus_unsure_until = 0;
+  longint     lane_fed_edge    [4] = '{-1, -1, -1, -1};
+  int         fifo_level       = 0;
+  int         popped           = 0;
+  int         frames_started   = 0;
+  longint     read_first       [4];
+  int         read_count       = 0;
+  longint     first_boundary   = -1;
+  logic [1:0] model_lane       = 2'd0;
+  bit         first_commit     = 1'b1;
+  real        edge_ns          = 0.0;
+
+  // Commits
+  bit         commit_waiting   = 1'b0;
+  bit         commit_either    = 1'b0;
+  longint     commit_edge      = 0;
+  logic [1:0] commit_lane_next = 2'd0;
+  bit         request_high     = 1'b0;
+  logic [1:0] request_lane     = 2'd0;
+
+  // Results
+  int         exact_count      = 0;
+  int         window_count     = 0;
+  int         unswept_count    = 0;
+  int         unknown_outputs  = 0;
+  int         unknown_windows  = 0;
+
+  function automatic void model_clear(longint ignore_until);
+    fifo_level       = 0;
+    popped           = 0;
+    frames_started   = 0;
+    read_count       = 0;
+    first_boundary   = -1;
+    commit_waiting   = 1'b0;
+    commit_either    = 1'b0;
+    bus_sample       = 1'b0;
+    bus_ignore_until = ignore_until;
+    bus_unsure_until = 0;
+  endfunction
+
+  function automatic void model_give_up(string why);
+    if (!model_lost)
+      note($sformatf("boundaries not predicted until the next core reset: %s", why));
+    model_lost = 1'b1;
+  endfunction
+
+  // A sample on the old or the new lane from this edge on would make the
+  // exact restart edge matter.
+  function automatic void restart_unsure(longint from, logic [1:0] lane, string why);
+    if (lane_fed_edge[model_lane] >= from || lane_fed_edge[lane] >= from)
+      model_give_up(why);
+  endfunction
+
+  function automatic void stream_boundaries_clear();
+    boundary_edge.delete();
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Commits against the schedule
+  // --------------------------------------------------------------------------
+
+  function automatic void commit_applied(logic [1:0] lane, bit late, longint at);
+    if (!first_commit && (late || lane != model_lane)) begin
+      if (lane_fed_edge[lane] >= at + RESTART_EDGES)
+        model_give_up("samples on the new lane before the restart was seen");
+      model_clear(at + RESTART_EDGES);
+    end
+    model_lane     = lane;
+    first_commit   = 1'b0;
+    commit_waiting = 1'b0;
+  endfunction
+
+  function automatic void commit_at_boundary(int index);
+    longint at;
+
+    at = window_queue[index].boundary;
+    if (at <= commit_edge)
+      return;
+    if (at >= commit_edge + COMMIT_WAIT_CYCLES) begin
+      model_give_up("a boundary at the end of the commit wait");
+      return;
+    end
+
+    // Too close to the request to tell. The next boundary applies it for sure.
+    if (at <= commit_edge + REQUEST_UNSURE && !commit_either) begin
+      commit_either = 1'b1;
+      if (commit_lane_next != model_lane)
+        window_queue[index].kind = WINDOW_EITHER;
+      return;
+    end
+
+    if (commit_lane_next != model_lane && !first_commit)
+      window_queue[index].kind = WINDOW_UNSWEPT;
+    commit_applied(commit_lane_next, 1'b0, at);
+  endfunction
+
+  // The node returned a commit with op 2. Its request rose one ring cycle
+  // before the response, at the edge after the one that took the data word.
+  function automatic void latency_commit(real request_ns, logic [1:0] lane);
+    longint request_edge;
+
+    request_edge = cycle - longint'($floor((edge_ns - request_ns) / period_ns + 1.0e-6));
+    request_high = 1'b1;
+    request_lane = lane;
+
+    if (model_reset) begin
+      commit_applied(lane, 1'b0, cycle);
+      return;
+    end
+
+    // Applied at once before the first boundary
+    if (first_boundary < 0 || first_boundary > request_edge) begin
+      if (!first_commit && lane != model_lane)
+        restart_unsure(request_edge, lane, "a restart at once with samples on the lane");
+      commit_applied(lane, 1'b0, request_edge + REQUEST_UNSURE);
+      return;
+    end
+
+    // Otherwise at the next boundary, which may have passed already
+    commit_waiting   = 1'b1;
+    commit_either    = 1'b0;
+    commit_edge      = request_edge;
+    commit_lane_next = lane;
+    for (int index = 0; index < window_queue.size() && commit_waiting; index++)
+      commit_at_boundary(index);
+  endfunction
+
+  // A write returned with op 2 shows that the request has fallen.
+  function automatic void latency_request_low();
+    request_high = 1'b0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Schedule, one edge at a time
+  // --------------------------------------------------------------------------
+
+  function automatic void latency_boundary(longint at, int frame);
+    window_t window;
+
+    if (first_boundary < 0)
+      first_boundary = at;
+    window.boundary = at;
+    window.frame    = frame;
+    window.kind     = (frame >= WARM_FRAMES) ? WINDOW_SWEPT : WINDOW_UNSWEPT;
+    window.last     = at + NORTH_LATENCY + SLOTS - 1;
+    window_queue.push_back(window);
+    boundary_edge[frame] = at;
+    if (commit_waiting)
+      commit_at_boundary(window_queue.size() - 1);
+  endfunction
+
+  function automatic void latency_step();
+    bit     entering;
+    bit     room;
+    int     frame;
+    int     index;
+    longint at;
+    window_t window;
+
+    at      = cycle;
+    edge_ns = $realtime;
+
+    // Windows that can take no more outputs
+    while (window_queue.size() > 0 && window_queue[0].last < at - 1) begin
+      window = window_queue.pop_front();
+      if (window.kind == WINDOW_UNSWEPT && window.last == window.boundary + NORTH_LATENCY + SLOTS - 1)
+        unswept_count++;
+      else if (window.kind == WINDOW_EITHER)
+        unknown_windows++;
+    end
+
+    // Core reset. Outputs are forced low from the third edge with rst_n low,
+    // and a request still high is applied as the core leaves the reset.
+    if (rst_n !== 1'b1) begin
+      if (!model_reset) begin
+        foreach (window_queue[index])
+          if (window_queue[index].last > at + 1)
+            window_queue[index].last = at + 1;
+        model_clear(0);
+        model_lost   = 1'b0;
+        first_commit = 1'b1;
+        if (request_high)
+          commit_applied(request_lane, 1'b0, at);
+      end
+      model_reset = 1'b1;
+      return;
+    end
+    model_reset = 1'b0;
+
+    for (int lane = 0; lane < 4; lane++)
+      if (fed_lanes[lane])
+        lane_fed_edge[lane] = at;
+    if (model_lost)
+      return;
+
+    // Commit applied after the wait, which restarts the engine
+    if (commit_waiting && at == commit_edge + COMMIT_WAIT_CYCLES + LATE_UNSURE) begin
+      if (commit_either)
+        model_give_up("a commit that a boundary may have applied reached the end of its wait");
+      restart_unsure(commit_edge + COMMIT_WAIT_CYCLES, commit_lane_next,
+                     "samples on the lane at the end of a commit wait");
+      commit_applied(commit_lane_next, 1'b1, at);
+      bus_unsure_until = at + RESTART_EDGES;
+    end
+
+    // The sample on bus_in at the previous edge enters the FIFO unless it is full
+    entering   = bus_sample;
+    room       = fifo_level < FIFO_DEPTH;
+    bus_sample = fed_lanes[model_lane] && at >= bus_ignore_until;
+    if (fed_lanes[model_lane] && at < bus_unsure_until)
+      model_give_up("a sample on the lane close to a restart after the commit wait");
+
+    // Pops in order, sample j of frame f + 1 after branch 63 - j of frame f is read
+    if (fifo_level > 0) begin
+      frame = popped / FRAME_SAMPLES;
+      index = popped % FRAME_SAMPLES;
+      if (frame == 0 || (frames_started >= frame && read_first[(frame - 1) % 4] + index <= at)) begin
+        popped++;
+        fifo_level--;
+        if (index == FRAME_SAMPLES - 1) begin
+          read_first[frame % 4] = at + READ_AFTER_POP;
+          if (frame > 0 && read_first[(frame - 1) % 4] + FRAME_READS > at + READ_AFTER_POP)
+            read_first[frame % 4] = read_first[(frame - 1) % 4] + FRAME_READS;
+          frames_started++;
+        end
+      end
+    end
+    if (entering && room)
+      fifo_level++;
+
+    // Read edges. Frame g leaves the FFT at a fixed read edge of frame g + 2.
+    frame = read_count / FRAME_READS;
+    index = read_count % FRAME_READS;
+    if (frames_started > frame && read_first[frame % 4] + index == at) begin
+      read_count++;
+      if (index == BOUNDARY_READ && frame >= 2)
+        latency_boundary(at, frame - 2);
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // North outputs against the windows
+  // --------------------------------------------------------------------------
+
+  // An output seen at an edge was registered at the edge before.
+  function automatic void latency_window(logic [25:0] word, longint at);
+    longint  leave;
+    bit      found;
+    window_t window;
+
+    if (model_lost) begin
+      unknown_outputs++;
+      return;
+    end
+    leave = at - 1;
+    found = 1'b0;
+    foreach (window_queue[index]) begin
+      window = window_queue[index];
+      if (leave >= window.boundary + NORTH_LATENCY && leave <= window.last) begin
+        found = 1'b1;
+        case (window.kind)
+          WINDOW_SWEPT:   window_count++;
+          WINDOW_UNSWEPT: fail($sformatf("output %s in the window of frame %0d, which is not swept",
+                                         output_text(word), window.frame));
+          default:        unknown_outputs++;
+        endcase
+      end
+    end
+    if (!found)
+      fail($sformatf("output %s left %0d cycles after the last predicted boundary, in no sweep window",
+                     output_text(word), (window_queue.size() > 0) ? leave - window_queue[$].boundary : -1));
+  endfunction
+
+  function automatic void latency_exact(int frame, int slot, longint at);
+    if (model_lost)
+      return;
+    if (!boundary_edge.exists(frame))
+      fail($sformatf("frame %0d slot %0d left with no boundary predicted for its frame", frame, slot));
+    else if (at - 1 != boundary_edge[frame] + NORTH_LATENCY + slot)
+      fail($sformatf("frame %0d slot %0d left %0d cycles after its predicted boundary, expected %0d",
+                     frame, slot, at - 1 - boundary_edge[frame], NORTH_LATENCY + slot));
+    else
+      exact_count++;
+  endfunction
+
+  function automatic void latency_summary();
+    string text;
+    text = $sformatf("latency: %0d outputs at boundary + %0d + slot, %0d unswept frames checked; ",
+                     exact_count, NORTH_LATENCY, unswept_count);
+    note({text, $sformatf("%0d outputs in a swept window, %0d outputs and %0d windows not predicted",
+                          window_count, unknown_outputs, unknown_windows)});
+    if (output_total > 0 && window_count == 0)
+      fail("no north output was checked against a predicted boundary");
+  endfunction
 
   // --------------------------------------------------------------------------
   // Runs on one case from start to end
@@ -2235,6 +2585,7 @@ module chn_tb;
 
     if (output_total == 0)
       fail("no north output was seen");
+    latency_summary();
     if (error_count == 0)
       $display("BENCH PASS");
     else

@@ -83,6 +83,17 @@ package chn_tb_pkg;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Engine schedule, in clk edges
+  // --------------------------------------------------------------------------
+
+  localparam int FRAME_SAMPLES  = 32;
+  localparam int FRAME_READS    = 64;
+  localparam int READ_AFTER_POP = 2;
+  localparam int BOUNDARY_READ  = 17;
+  localparam int NORTH_LATENCY  = 12;
+  localparam int RESTART_EDGES  = 3;
+
+  // --------------------------------------------------------------------------
   // Expected north output, {frame, slot, chan, strobe, i, q}
   // --------------------------------------------------------------------------
 
