@@ -73,7 +73,7 @@ CHAIN_FILE      ?= $(LAYOUT_DIR)/reports/scan_chains.txt
 MEMORY_MASTERS  := fakeregfile_64x64 fakeregfile_32x46
 MEMORY_MODELS   := $(MEMORY_MASTERS:%=macros/%.sv)
 
-OWN_CHECKS      := check_vt check_utilization check_pins check_memory_power \
+OWN_CHECKS      := check_vt check_utilization check_pins check_ports check_memory_power \
                    check_liberty check_row check_scan check_reset
 
 .PHONY: own_checks $(OWN_CHECKS)
@@ -97,6 +97,11 @@ check_vt: $(VIEW_SOURCE)
 # repair add their cells, so the placed database is judged.
 check_utilization: $(UTILIZATION_DB)
 	$(call run_check,utilization,utilization,env CHECK_DB=$(UTILIZATION_DB) $(ROUTER) scripts/check_utilization.tcl)
+
+# Every output register drives its pin through its port buffer alone, on the
+# routed database.
+check_ports: $(VIEW_SOURCE)
+	$(call run_check,port_registers,port_registers,env CHECK_DB=$(VIEW_SOURCE) $(ROUTER) scripts/check_ports.tcl)
 
 check_pins: $(VIEW_DIR)/chn.lef
 	$(call run_check,pin_pairing,pin_pairing,tclsh scripts/check_pins.tcl $<)

@@ -312,69 +312,8 @@ foreach west $west_pins east $east_pins {
 }
 result pin_pairs [expr {[llength $pair_faults] == 0}] "[llength $west_pins] pairs [join [lrange $pair_faults 0 3] {, }]"
 
-# Every port but the clocks and the scan ports meets its register with at most
-# one buffer between them. The west inputs may add plain buffers behind their
-# port buffer, which hold repair places to meet their zero minimum delay.
-proc is_register {inst} {
-  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
-}
-
-proc is_plain_buffer {inst} {
-  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
-}
-
-proc input_loads {net} {
-  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-}
-
-proc port_fault {bterm delay_allowed} {
-  global hold_delays
-  set net [$bterm getNet]
-  if {[$bterm getIoType] eq "OUTPUT"} {
-    set driver [driver_of $net]
-    if {$driver ne "" && [is_plain_buffer $driver]} {
-      set driver [driver_of [[$driver findITerm A] getNet]]
-    }
-    if {$driver eq "" || ![is_register $driver]} {
-      return "[$bterm getName] driven by [expr {$driver eq "" ? "nothing" : [[$driver getMaster] getName]}]"
-    }
-    return ""
-  }
-  set buffers 0
-  set loads [input_loads $net]
-  while {[llength $loads] == 1 && [is_plain_buffer [[lindex $loads 0] getInst]] && $buffers < 16} {
-    incr buffers
-    set loads [input_loads [[[[lindex $loads 0] getInst] findITerm Y] getNet]]
-  }
-  if {$buffers > 1 && !$delay_allowed} {
-    return "[$bterm getName] passes $buffers buffers"
-  }
-  incr hold_delays [expr {max(0, $buffers - 1)}]
-  if {[llength $loads] == 0} {
-    return "[$bterm getName] reaches no register"
-  }
-  foreach iterm $loads {
-    if {![is_register [$iterm getInst]] || [[$iterm getMTerm] getName] ne "D"} {
-      return "[$bterm getName] reaches [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  return ""
-}
-
-set register_faults {}
-set register_ports 0
-set hold_delays 0
-set delay_ports [ports_in_order $west_ports]
-foreach bterm [ports_in_order [concat $west_ports $east_ports $north_ports $south_ports]] {
-  if {[regexp {^(clk|ring_clk|scan_)} [$bterm getName]]} {
-    continue
-  }
-  incr register_ports
-  set fault [port_fault $bterm [expr {$bterm in $delay_ports}]]
-  if {$fault ne ""} {
-    lappend register_faults $fault
-  }
-}
+source [file join $root scripts port_registers.tcl]
+lassign [port_register_faults] register_ports register_faults hold_delays
 result port_registers [expr {[llength $register_faults] == 0}] \
   "[expr {$register_ports - [llength $register_faults]}] of $register_ports ports meet their register directly, $hold_delays hold buffers on west inputs [join [lrange $register_faults 0 4] {, }]"
 
