@@ -11,8 +11,11 @@ Bonnethead-CHN Interface
 =======
 
 Every port is registered inside the block with no logic between the pin and
-its flop, except the clocks, the resets and the scan ports. The ports are
-listed below by edge.
+its flop, except the clocks, the resets and the scan ports. An output flop
+drives its pin through the port buffer alone. A west input passes its port
+buffer and then a few hold buffers, because its minimum input delay of zero
+against the mean clock arrival needs more delay at FF than a port buffer
+gives. The ports are listed below by edge.
 
 .. list-table:: Ports
    :header-rows: 1
