@@ -1882,6 +1882,18 @@ module chn_tb;
       commit_wait(1'b1);
     end
 
+    // Pulses of the minimum width that start zero to three edges after the
+    // boundary of a swept frame, so that the reset cuts the sweep while its
+    // slots are still being decided.
+    for (int delay = 0; delay < 4; delay++) begin
+      wait_frames_fed(2 * TAPS + 8);
+      stream_count_check();
+      core_reset_at_boundary(delay);
+      wait_cycles(8);
+      commit_send(commit_value(1'b0));
+      commit_wait(1'b1);
+    end
+
     feed_end = 48 * 32;
     stream_finish();
     overflow_clear_check();
@@ -1931,6 +1943,40 @@ module chn_tb;
     while (cycle < start)
       @(posedge clk);
     core_reset_pulse(0.137);
+  endtask
+
+  // The bench learns of a boundary only at its own edge, so the pulse is
+  // placed one frame after a swept boundary, and the boundary it follows must
+  // have been predicted there when the pulse starts.
+  task automatic core_reset_at_boundary(int delay);
+    int     frame;
+    longint start;
+    bit     found;
+
+    do begin
+      @(negedge clk);
+      if (model_lost) begin
+        fail("no boundary predicted to place a core reset against");
+        return;
+      end
+    end while (window_queue.size() == 0 || window_queue[$].boundary != cycle
+               || window_queue[$].kind != WINDOW_SWEPT);
+    frame = window_queue[$].frame + 1;
+    start = cycle + FRAME_CYCLES + delay;
+    note($sformatf("core reset of four cycles from boundary + %0d of frame %0d", delay, frame));
+
+    while (cycle < start - 1)
+      @(negedge clk);
+    @(posedge clk);
+    #(0.137);
+    found = 1'b0;
+    foreach (window_queue[index])
+      if (window_queue[index].frame == frame && window_queue[index].kind == WINDOW_SWEPT
+          && window_queue[index].boundary == start - delay)
+        found = 1'b1;
+    if (!found)
+      fail($sformatf("no swept boundary of frame %0d predicted at edge %0d", frame, start - delay));
+    core_reset_pulse(0.0);
   endtask
 
   task automatic commit_in_flight_reset();
