@@ -28,3 +28,7 @@ ports_place,10,detailed placement,47084,8851,,48.0,0,-9.9,,,route_ports
 ports_route,10,detailed route,50319,8851,7831.0,21.3,0,-3.6,0,0,route_ports
 ports_eco,10,routed ECO,51056,8851,7887.8,21.4,0,10.1,0,0,route_ports
 signoff_ports,10,whole sign-off (--record),51056,8851,7887.8,27.6,0,9.6,0,0,route_ports
+closure_place,10,detailed placement,47364,8851,,51.7,0,-9.9,,,route_closure
+closure_route,10,detailed route,50350,8851,7809.1,25.0,0,3.6,0,0,route_closure
+closure_eco,10,routed ECO,50966,8851,7855.2,25.0,0,10.0,0,0,route_closure
+signoff_closure,10,whole sign-off (--record),50966,8851,7855.2,30.5,0,9.6,0,0,route_closure
