@@ -98,8 +98,8 @@ check_vt: $(VIEW_SOURCE)
 check_utilization: $(UTILIZATION_DB)
 	$(call run_check,utilization,utilization,env CHECK_DB=$(UTILIZATION_DB) $(ROUTER) scripts/check_utilization.tcl)
 
-# Every output register drives its pin through its port buffer alone, on the
-# routed database.
+# Every port meets its register through its port buffer alone, on the routed
+# database, where the west inputs may add hold buffers.
 check_ports: $(VIEW_SOURCE)
 	$(call run_check,port_registers,port_registers,env CHECK_DB=$(VIEW_SOURCE) $(ROUTER) scripts/check_ports.tcl)
 
