@@ -13,6 +13,7 @@ import numpy as np
 
 import cases
 import channelizer as chn
+import loop_gains
 
 CLOCK = 1.125e9
 
@@ -128,17 +129,6 @@ def slot_settings(bin_index, step):
     return chn.Settings(image)
 
 
-def track(sequence, settings, first):
-    """Rows of the model's trace for every on-time interpolant of one slot."""
-    slot = chn.Slot(settings.gain0)
-    rows = []
-    for frame in range(first, len(sequence)):
-        output = slot.sweep(*sequence[frame], settings, 0)
-        if output is not None and output[2]:
-            rows.append((frame, 0, slot.error, slot.average, int(slot.locked), slot.gain, slot.integrator, slot.mu))
-    return rows
-
-
 def windowed(rows, timing, taps):
     """Mean offset and rms jitter of the last WINDOW on-time instants, NaN where there is no channel."""
     offset = np.full(len(rows), np.nan, dtype=np.float32)
@@ -186,7 +176,7 @@ def run_band(job):
         if bin_index not in sequences:
             sequences[bin_index] = [chn.capture(x_re, x_im, f, bin_index) for f in range(frames + first)]
         settings = slot_settings(bin_index, step_of[kind])
-        rows = track(sequences[bin_index], settings, first)
+        rows = loop_gains.track(sequences[bin_index], settings, first)
         traces[(kind, bin_index)] = rows
 
         level = np.array([row[3] >> 8 for row in rows], dtype=np.int16)
