@@ -120,6 +120,12 @@ The clock report at SS gives an insertion delay of 254.5 ps for ``clk`` and
 and east bus registers (7.9 ps at FF) and at most 6.8 ps between a port
 register and its clock's mean, at FF.
 
+A ``make signoff`` from a clean checkout of commit ``39b842a``, with an
+empty home folder and an empty build folder, rebuilt everything from
+synthesis and repeated each figure exactly (setup 0.030525 ns, hold
+0.009602 ns), with the record check matching all 17 recorded figures and all
+nine own checks passing, in 29 minutes at 8 threads.
+
 4 Bench and Mutants
 ===================
 

@@ -61,7 +61,10 @@ sign-off run in both modes, made with `--record` so that it wrote
 `runs/signoff.csv`, ended in SIGNOFF PASS, and all nine of the project's own
 checks passed on the same database (Vt mix, utilization, pin pairing, port
 registers, memory power, Liberty arcs, row seams, scan shift and the
-four-state reset simulation).
+four-state reset simulation). A `make signoff` from a clean checkout of
+commit `39b842a`, with an empty home folder, rebuilt the block and repeated
+every figure exactly, with the record check matching `runs/signoff.csv` (29
+minutes at 8 threads).
 
 Closed: every check of the sign-off command in both modes, and all nine own
 checks. Open: nothing fails, and `signoff/pending` lists no item. The locked
