@@ -83,8 +83,11 @@ def sc_qam(count, raster, order, ppm, rng, span=10):
     return signal / np.sqrt(np.mean(np.abs(signal) ** 2)), period, offset
 
 
-def sub_band(frames, raster, channels, rng):
-    """Channels given as (signed bin, order, ppm, level in dB) plus noise."""
+def sub_band(frames, raster, channels, rng, channel=sc_qam):
+    """Channels given as (signed bin, order, ppm, level in dB) plus noise.
+
+    channel makes one channel at baseband, as sc_qam does.
+    """
     count = frames * chn.DECIMATION
     n = np.arange(count)
     band = np.zeros(count, dtype=complex)
@@ -92,7 +95,7 @@ def sub_band(frames, raster, channels, rng):
     for bin_index, order, ppm, level in channels:
         carrier = np.exp(1j * (2 * math.pi * (bin_index % chn.BRANCHES) * n / chn.BRANCHES
                                + rng.uniform(0, 2 * math.pi)))
-        signal, period, offset = sc_qam(count, raster, order, ppm, rng)
+        signal, period, offset = channel(count, raster, order, ppm, rng)
         band += 10 ** (level / 20) * signal * carrier
         timing[bin_index] = (period, offset)
 

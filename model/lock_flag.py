@@ -56,24 +56,6 @@ def sc_qam(count, raster, order, ppm, rng):
     return signal / np.sqrt(np.mean(np.abs(signal) ** 2)), period, offset
 
 
-def sub_band(frames, raster, channels, rng):
-    """Channels given as (bin, order, ppm, level in dB) plus noise, as in cases.py."""
-    count = frames * chn.DECIMATION
-    n = np.arange(count)
-    band = np.zeros(count, dtype=complex)
-    timing = {}
-    for bin_index, order, ppm, level in channels:
-        carrier = np.exp(1j * (2 * math.pi * bin_index * n / chn.BRANCHES + rng.uniform(0, 2 * math.pi)))
-        signal, period, offset = sc_qam(count, raster, order, ppm, rng)
-        band += 10 ** (level / 20) * signal * carrier
-        timing[bin_index] = (period, offset)
-
-    oversampling = cases.RASTERS[raster]["sample_rate"] / cases.RASTERS[raster]["symbol_rate"]
-    noise_power = 10 ** (-cases.SNR_DB / 10) * oversampling
-    band += math.sqrt(noise_power / 2) * (rng.standard_normal(count) + 1j * rng.standard_normal(count))
-    return band, timing
-
-
 # ============================================================================
 # Loadings and trial kinds
 # ============================================================================
@@ -164,7 +146,7 @@ def run_band(job):
     rng = np.random.default_rng(seed)
     occupied, trials = layout(loading)
     channels = cases.occupied(raster, occupied, rng)
-    band, timing = sub_band(frames + first, raster, channels, rng)
+    band, timing = cases.sub_band(frames + first, raster, channels, rng, channel=sc_qam)
     samples = cases.quantize(band)
     x_re, x_im = chn.fft64(*chn.fft_input(*chn.filter_bank(samples, coef, taps)))
 
