@@ -35,11 +35,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M7 runs only under the M9 straps, as narrow columns centred on them, so the
 # chip keeps M7 for its own wires over the row. Offsets place strap centres.
+# The M8 and M9 straps are both supply pins, for the chip to join on either.
 set m9_spacing [expr {$m9_pitch / 2 - $m9_width}]
 set m9_offset  [expr {$m9_pitch / 4}]
 set m7_spacing [expr {$m9_spacing + $m9_width - $m7_width}]
 
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins

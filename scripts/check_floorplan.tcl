@@ -418,6 +418,10 @@ set setting_top [lindex [split $signal_layers -] 1]
 result routing_layers [expr {[$block getMaxRoutingLayer] <= $top_level && $setting_top eq $top_signal_layer}] \
   "signals up to [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName], settings $signal_layers, limit $top_signal_layer"
 
+# The two supply layers, M8 below the top one, carry the supply pins.
+set supply_pin_layers [list [[$tech findRoutingLayer [expr {[[$tech findLayer $top_supply_layer] getRoutingLevel] - 1}]] getName] \
+                            $top_supply_layer]
+
 set supply_faults {}
 foreach name {VDD VSS} {
   set bterm [$block findBTerm $name]
@@ -425,11 +429,19 @@ foreach name {VDD VSS} {
     lappend supply_faults "no $name pin"
     continue
   }
+  set pin_layers {}
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      if {[[$box getTechLayer] getName] ne $top_supply_layer} {
-        lappend supply_faults "$name pin on [[$box getTechLayer] getName]"
+      set layer [[$box getTechLayer] getName]
+      lappend pin_layers $layer
+      if {$layer ni $supply_pin_layers} {
+        lappend supply_faults "$name pin on $layer"
       }
+    }
+  }
+  foreach layer $supply_pin_layers {
+    if {$layer ni $pin_layers} {
+      lappend supply_faults "no $name pin on $layer"
     }
   }
 
@@ -482,7 +494,7 @@ foreach inst [$block getInsts] {
 if {$floating > 0} {
   lappend supply_faults "$floating supply pins off their net"
 }
-result supply_layers [expr {[llength $supply_faults] == 0}] "pins on $top_supply_layer, M7 under them only, every supply pin joined [join [lrange $supply_faults 0 3] {, }]"
+result supply_layers [expr {[llength $supply_faults] == 0}] "pins on [join $supply_pin_layers { and }], M7 under $top_supply_layer only, every supply pin joined [join [lrange $supply_faults 0 3] {, }]"
 
 # ----------------------------------------------------------------------------
 # Verdict
