@@ -90,6 +90,23 @@ foreach table [lsort -decreasing -integer -index {4 0} $width_tables] {
   puts [format "pulse width %-8s %-4s %s" $clock_name $side [join $values ,]]
 }
 
+# ----------------------------------------------------------------------------
+# Area
+# ----------------------------------------------------------------------------
+
+# The model writer gives the area of the cells inside, and the chip places
+# the block by its outline, so the cell takes the die area. The cell header
+# comes before every pulse width table, so it is replaced last.
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set die_area [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
+set area_pattern [format {cell \("%s"\) \{\s*area : ([\d.]+);} $design_top]
+if {![regexp -indices $area_pattern $text -> area_at]} {
+  error "the view gives $design_top no area"
+}
+set text [string replace $text {*}$area_at $die_area]
+puts "area $die_area um2"
+
 set handle [open $lib_file w]
 puts -nonewline $handle $text
 close $handle
