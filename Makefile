@@ -137,11 +137,12 @@ check_design:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/check_design
 
 # The whole sign-off, then the project's own checks, which read its power
-# report. Both run even when the first fails.
+# report, and the clock report at every corner. All run even when one fails.
 signoff: gds views
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
+	$(MAKE) --no-print-directory clock_report || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
