@@ -56,6 +56,47 @@ West pins of instance 3    3          6              6
 East pins of instance 3               8              8
 =========================  =========  =============  ==================
 
+1.3 Placement
+-------------
+
+All four instances are placed in the orientation R0, 159.408 um apart, with
+their lower edges on one line. Mirroring an instance would move its pins off
+the tracks of its neighbours. The block's tracks start at its lower-left
+corner at the offsets of the table below. The chip must place the first
+instance on its own grid for every pin layer, so that the pins of all four
+fall on the chip's tracks. The width is a whole number of M5 tracks, so the
+north pins of the next instances stay on track.
+
+=====  ==========  ==========  ===========  ===========================
+Layer  Direction   Pitch (um)  Offset (um)  Pins
+=====  ==========  ==========  ===========  ===========================
+M4     Horizontal  0.048       0.012        West and east, alternate
+M5     Vertical    0.048       0.012        North and south
+M6     Horizontal  0.064       0.016        West and east, alternate
+=====  ==========  ==========  ===========  ===========================
+
+1.4 Seam timing
+---------------
+
+The row check of the block (``make check_row``) joins four routed netlists
+into one row, reads the parasitics of each, and times every path that crosses
+a seam, with ``clk`` and ``ring_clk`` reaching the four south-west corners at
+the same time. The abutted pins join without wire or load beyond the
+neighbour's pin. The table below gives the worst seam path of run
+``signoff_release``, over the 351 west inputs of instances 1 to 3.
+
+=====  ======  ===========  ==================
+Check  Corner  Worst slack  Endpoint
+=====  ======  ===========  ==================
+Setup  SS      +567.5 ps    ``u1/bus_in[69]``
+Hold   FF      +56.0 ps     ``u1/bus_in[17]``
+=====  ======  ===========  ==================
+
+Each seam path runs from an east port register through its port buffer, the
+neighbour's port buffer and hold buffers to a west port register. Any
+difference between the clock arrivals at the corners of two neighbours comes
+off these margins.
+
 2 Clocks
 ========
 
@@ -68,6 +109,33 @@ cost of their hold and setup margins. ``ring_clk`` is timed across the seam in
 the same way and is delivered alike. The two clocks are asynchronous to each
 other. In ``shift`` mode both run at 10 ns.
 
+2.1 Insertion delay
+-------------------
+
+The chip's spine balances its own registers against the block's. The table
+below gives the latency of the block's registers from the clock pin, with
+the port driven by a ``BUFx4`` and extracted parasitics, from the clock
+report of run ``signoff_release`` (``make clock_report``). The mean is taken
+midway between each register's early and late arrival, as the port budgets
+take it, and the late maximum includes the 5% derate.
+
+============  ======  =========  ========  ========  =============
+Clock         Corner  Mean (ps)  Min (ps)  Max (ps)  Late max (ps)
+============  ======  =========  ========  ========  =============
+``clk``       SS      223.4      217.7     238.8     254.7
+``clk``       TT      172.6      165.3     184.1     196.0
+``clk``       FF      145.3      136.7     154.2     165.1
+``ring_clk``  SS      173.2      167.8     192.9     208.0
+``ring_clk``  TT      135.5      130.4     150.0     161.3
+``ring_clk``  FF      115.2      110.0     127.0     136.3
+============  ======  =========  ========  ========  =============
+
+The Liberty views give the same tree as ``max_clock_tree_path`` and
+``min_clock_tree_path`` tables on each clock pin, against the slew at the pin
+and without a driving cell. The north output budget counts from the mean of
+``clk``, so the chip's registers that take the north outputs are best clocked
+near that mean at each corner.
+
 3 Resets
 ========
 
@@ -76,8 +144,21 @@ both active low. Each passes through a two-flop synchronizer for assertion and
 release, so its domain enters and leaves reset at the second rising edge of
 its clock after the input changes. The inputs need no timing relation to
 either clock, but each must stay low for at least four cycles of its clock
-while that clock runs. Either domain of any instance can be reset alone, with
-the outcome given in the table below.
+while that clock runs, which is 3.6 ns for ``rst_n`` and 40 ns for
+``ring_rst_n`` in ``func`` mode. Either domain of any instance can be reset
+alone, with the outcome given in the table below.
+
+At power-up both resets are held low until both clocks have run for at least
+four of their cycles. The resets can then be released in either order, and no
+instance depends on the order of another's. The order below lets the chip
+configure every instance before its datapath starts, with the steps of
+section 4.1 in between.
+
+1. Hold ``rst_n`` and ``ring_rst_n`` low while both clocks start.
+2. Release ``ring_rst_n`` and configure each instance over the ring, ending
+   with a write of ``COMMIT``.
+3. Release ``rst_n``. The pending commit is applied in the first cycle after
+   the core reset ends, and the instance takes lane samples from then on.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -234,56 +315,146 @@ the limit at instance 0 keeps to it at every instance.
 6 Power
 =======
 
-The supply pins of the block are its ``VDD`` and ``VSS`` straps on M9. They run
-north over the full height of the core, 1.6 um wide, with ``VDD`` and ``VSS``
-alternating 5.4 um apart (block specification, section 10.2), and the chip's
-grid connects to them. Under each M9 strap a narrow M7 column joins the
-block's M8 straps to its M6 straps. Apart from those columns M7 is free for the
-chip's wires over the row, and the LEF abstract shows them as the only M7
-obstructions. M8 and M9 over the block carry only the block's power.
+The supply pins of the block are its ``VDD`` and ``VSS`` straps on M8 and M9
+(block specification, section 10.2), 1.6 um wide and alternating between the
+two nets 5.4 um apart, so each net has a strap every 10.8 um. The table below
+gives the straps in the block's own coordinates.
 
-The block holds its static drop within 2% of the supply on each rail, measured
-from its M9 pins (block specification, section 10.3). The chip's drop from
-its supply to those pins adds to the block's, so the chip's limit for the
-whole path is shared out between the two levels, and the chip's grid must keep
-its own part within that limit less the block's 2%. The six memories of an
-instance draw about 6.2 mW each (an estimate, from their typical-only Liberty
-view).
+=====  ==========  =================================  =======================  ==========
+Layer  Direction   Centres (um)                       Extent (um)              First net
+=====  ==========  =================================  =======================  ==========
+M8     Horizontal  y = 3.780 + 5.4 k, k = 0 to 18     x 1.296 to 158.112       ``VSS``
+M9     Vertical    x = 3.996 + 5.4 k, k = 0 to 28     y 1.071 to 105.309       ``VSS``
+=====  ==========  =================================  =======================  ==========
 
-7 Hand-off Views
+The block is 14.76 strap pitches wide, so the M9 straps of four abutted
+instances do not continue one pitch along the row. The chip's grid must
+reach every M9 strap of every instance from the layer above, and the M8 straps,
+which lie at the same heights in every instance, can also be joined across
+the 2.592 um between the strap ends at a seam.
+
+The static drop of the block is measured from its M9 straps, each held at
+the supply over its whole length, in the sign-off run ``signoff_release`` at the
+typical corner (0.7 V) with the workload's activity. The register files'
+power in it comes from their typical-only Liberty view, so the figures are
+estimates.
+
+====  =================  ============  ====================================
+Rail  Drop               Share of 2%   Worst point
+====  =================  ============  ====================================
+VDD   1.63% (11.4 mV)    82%           ``u_fft/u_dly32`` at (98.7, 19.3) um
+VSS   1.36% (9.5 mV)     68%           ``u_fft/u_dly32`` at (98.7, 18.6) um
+====  =================  ============  ====================================
+
+The drops of the two levels add, so the 2% limit per rail (block
+specification, section 10.3) is shared between them. The chip's own grid, from its supply to the block's M9
+straps, may drop at most the share that the block leaves, 0.37% (2.6 mV) on
+``VDD``, which is the tighter rail. The six register files of an instance draw
+about 6.2 mW each of the block's 63.7 mW in the workload (estimates).
+
+7 Keep-outs and Layers
+======================
+
+The block owns M1 to M6 over its whole outline, and the LEF abstract covers
+each of them with one obstruction, cut back from each pin by the layer's
+spacing. The chip places no cell and runs no wire of its own inside the
+outline on these layers, and meets the pins from outside it. The west and
+east pins need no wire, since abutment joins them. The north pins (M5, x
+106.62 to 119.10 um) and the south pins (M5, x 1.98 to 12.54 um) are reached
+by the chip's wires from above and below the row.
+
+M7 is free for the chip's wires over the row, except for one column under each
+M9 strap, where the block's M6 to M8 supply stacks cross it. The columns are
+0.544 um wide and centred on the M9 straps (x = 3.996 + 5.4 k um, k = 0 to 28,
+in the block's coordinates), so each leaves 4.856 um of free M7 to the next,
+and they run from y 2.286 um at the lowest to 105.174 um at the highest. In
+all they block 15.776 um of the 159.408 um width (9.9%), and they are the
+only M7 obstructions of the abstract. M8 and M9 over the block carry the
+block's supply alone.
+
+The block's rows end 1.296 um inside the west and east edges and 1.08 um
+inside the south and north edges, with no cell in that margin.
+
+8 Hand-off Views
 ================
 
-The views below are built from the routed block. The Liberty views are each
-written in a session with that corner alone, from constraints without a driving
-cell on the inputs, so that the chip's own drivers are timed against them.
+Every view is built from the routed block by ``make signoff``, or on its own
+by the target in the table below, into ``build/views`` unless noted. The
+register files have no layout in the kit, so their cells in the GDS are empty
+and take the memory's own layout at chip assembly.
 
-=============  ================================================================
-View           Contents
-=============  ================================================================
-GDS            Layout of the block
-LEF abstract   Outline, signal pins on M4 to M6, supply pins on M9,
-               obstructions on M1 to M6 and M8, the M7 via columns
-Netlist        Verilog of the routed block, scan chains included
-SPEF           Parasitics of the routed block
-SDC            One for each mode (``func`` and ``shift``), with the port
-               budgets of the block specification, section 12.2
-Liberty        SS, TT and FF, written one corner a session, with the clock
-               pins' pulse width tables taken from the block's own checks
-=============  ================================================================
+.. list-table:: Views
+   :header-rows: 1
+   :widths: 14 30 20 36
+
+   * - View
+     - File
+     - Target
+     - Contents
+   * - GDS
+     - ``build/final/chn.gds``
+     - ``make gds``
+     - Layout of the block, register files as empty cells
+   * - LEF abstract
+     - ``chn.lef``
+     - ``make views``
+     - Outline, signal pins on M4 to M6, supply pins on M8 and M9,
+       obstructions over M1 to M6, the M7 columns, M8 and M9 straps
+   * - Netlist
+     - ``chn.v``
+     - ``make views``
+     - Verilog of the routed block, scan chains included, without taps and
+       fill
+   * - SPEF
+     - ``chn_ss.spef``, ``chn_tt.spef``, ``chn_ff.spef``
+     - ``make views``
+     - Parasitics of the routed block at each corner
+   * - SDC
+     - ``chn_func.sdc``, ``chn_shift.sdc``
+     - ``make views``
+     - Constraints of each mode, with the port budgets of the block
+       specification, section 12.2
+   * - Liberty
+     - ``chn_ss.lib``, ``chn_tt.lib``, ``chn_ff.lib``
+     - ``make views``
+     - Timing model of the ``func`` mode at each corner
+
+Each Liberty view is written in a session with its corner alone, from the
+functional constraints without a driving cell on the inputs, so that the
+chip's own drivers are timed against it. Every port is listed with its
+direction and capacitance. The bus, ring and scan inputs carry setup and hold
+arcs, and every output a clock-to-output arc, to their clock pin. The two
+reset inputs carry a setup arc alone, from the one-cycle bound that the
+constraints put on them, and no hold arc, since they are asynchronous.
+``scan_en`` is held at 0 in ``func`` and has no arc. The clock pins carry
+their insertion delay (section 2.1), minimum period and pulse width. The model
+writer leaves out the part of the tree that both edges of a pulse share,
+which overstated the pulse width by about 20 ps, so those tables are filled
+from the block's own pulse width checks. The cell area is the die area. Arcs
+through the register files rest on their typical-only view and are estimates.
+
+Each SDC reads in a timing session that has the kit's cell libraries, the
+register files' Liberty, the netlist and the SPEF, and names no other file.
+The port budgets count from the clock pin of one register of the block, the
+one nearest the mean latency of its clock, which the file names. In
+OpenSTA, a clock gate whose ``SE`` pin is held at 1 by case analysis passes
+no clock edge, so a session with ``chn_shift.sdc`` alone leaves 14,472
+endpoints behind the 27 clock gates untimed, which the sign-off command
+times. Holding the ``SE`` pins of the scan flops at 1 instead of the
+``scan_en`` port times them all, and leaves only the gates' own ``SE`` pins
+unconstrained.
 
 The scan chains, their order and their inversion at every flop are described
 in the block specification, section 11.
 
-8 Sign-off State
+9 Sign-off State
 ================
 
 The block is signed off. The sign-off command passed every check in both
-modes on the routed block of run ``route_ports``, and the project's own
-checks passed on the same database, among them the row check of four abutted
-instances (setup +533 ps at SS, hold +59 ps at FF on the seam paths) and the
-Liberty views against the block's own timing (every figure within 0.7 ps).
-The model writer leaves the common part of the clock tree out of the clock
-pins' pulse width, which overstated it by about 20 ps, so those tables are
-filled from the block's own pulse width checks. Figures that rest on the
-memories' typical-only Liberty view (memory paths, power and IR drop) are
+modes on the routed block of run ``signoff_release``, with setup +30.8 ps at
+SS and hold +9.4 ps at FF, and the project's nine own checks passed on the
+same database, among them the row check of section 1.4 and the Liberty views
+against the block's own timing (0 of 6,816 figures more than 10 ps apart,
+the worst 0.54 ps). Figures that rest on the register files' typical-only
+Liberty view (paths through the register files, power and IR drop) are
 estimates.

@@ -32,3 +32,6 @@ closure_place,10,detailed placement,47364,8851,,51.7,0,-9.9,,,route_closure
 closure_route,10,detailed route,50350,8851,7809.1,25.0,0,3.6,0,0,route_closure
 closure_eco,10,routed ECO,50966,8851,7855.2,25.0,0,10.0,0,0,route_closure
 signoff_closure,10,whole sign-off (--record),50966,8851,7855.2,30.5,0,9.6,0,0,route_closure
+release_route,10,detailed route,50350,8851,7809.1,25.1,0,3.6,0,0,release_1_0
+release_eco,10,routed ECO,50976,8851,7855.8,25.1,0,9.9,0,0,release_1_0
+signoff_release,10,whole sign-off (--record),50976,8851,7855.8,30.8,0,9.4,0,0,release_1_0
