@@ -120,3 +120,44 @@ every corner.
 
 Not checked: the views were read by scripts and by eye once, not by a chip
 flow, since no chip exists here to place them in.
+
+4 Release Run
+=============
+
+A clean clone of commit ``d1f8540`` was checked out in a new folder, with an
+empty home folder and no build folder, and run at 8 threads with nothing else
+on the machine. ``make signoff`` synthesized the frozen RTL, built the layout
+to GDS and the views, ran the whole sign-off, the nine own checks and the
+clock report, and then ``signoff run signoff/chn.toml --release`` ran on that
+build.
+
+==========================================  ==========  ===========
+Step                                        Wall time   Verdict
+==========================================  ==========  ===========
+``make signoff``                            32.2 min    exit 0
+``signoff run signoff/chn.toml --release``  25.3 min    SIGNOFF PASS
+==========================================  ==========  ===========
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_input_msps=562.4 ... die_area_um2=16958 cell_area_um2=7855.8
+     power_mw=63.741 setup_slack_ns=0.030773 hold_slack_ns=0.009444
+   SIGNOFF PASS chn: 28 passed; not applicable: lock, frozen, antenna,
+   rebuilt, levels, faults
+   own checks: 9 passed, 0 failed
+
+Every figure of the README's targets table and of the integration notes was
+compared with the release run, and each was equal. Of the 94 figures of the
+sign-off report only the RTL simulation's run time differed (5.5 against
+5.6 s). The own checks' lines, the three clock reports, the final DEF, the
+LEF and the three Liberty views were identical to those of run
+``signoff_release`` byte for byte. The lock check was not applicable in the clean clone, which
+has no locked folder beside it, and it passed in the working copy
+(``signoff lock``).
+
+Noticed and not mended: inside ``make signoff`` the Liberty check rebuilt the
+SPEF, the ``func`` SDC and the Liberty views of each corner a second time
+after the sign-off, although none of their inputs had changed, and they came
+out identical. The cause in the make rules was not found. It costs about two
+minutes and changes no figure.

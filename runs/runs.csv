@@ -35,3 +35,4 @@ signoff_closure,10,whole sign-off (--record),50966,8851,7855.2,30.5,0,9.6,0,0,ro
 release_route,10,detailed route,50350,8851,7809.1,25.1,0,3.6,0,0,release_1_0
 release_eco,10,routed ECO,50976,8851,7855.8,25.1,0,9.9,0,0,release_1_0
 signoff_release,10,whole sign-off (--record),50976,8851,7855.8,30.8,0,9.4,0,0,release_1_0
+release_1_0,10,whole sign-off (--release),50976,8851,7855.8,30.8,0,9.4,0,0,release_1_0

@@ -20,12 +20,16 @@ north pins (written by `flow/route_picture.tcl`, `make route_picture`).
 
 ## Targets and results
 
-The figures below come from run `signoff_release` (`runs/release_1_0.rst`),
-which rebuilt the layout and the views from the files of release 1.0 and ran
-the whole sign-off with `--record`, the project's own checks and the clock
-report at every corner on one database. Its RTL is the frozen one of commit
-`c28309d`. Figures that touch the register files rest on their typical-only
-Liberty view and are estimates.
+The figures below come from the release run `release_1_0`
+(`runs/release_1_0.rst`): `make signoff` from a clean checkout of commit
+`d1f8540`, with an empty home folder and an empty build folder, which rebuilt
+everything to GDS and the views, ran the whole sign-off, the project's own
+checks and the clock report at every corner on one database, followed by
+`signoff run signoff/chn.toml --release` on that build. They equal those of
+the earlier run `signoff_release` on the same files, whose record
+`runs/signoff.csv` holds. The RTL is the frozen one of commit `c28309d`.
+Figures that touch the register files rest on their typical-only Liberty
+view and are estimates.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -58,17 +62,18 @@ Total power in the workload is 63.7 mW, of which the six register files take
 
 | Version | Commit | Run | Verdict |
 |---|---|---|---|
-| 1.0 | this commit | `release_1_0` | release run from a clean checkout to follow |
+| 1.0 | `d1f8540` | `release_1_0` | SIGNOFF PASS with `--release` (28 checks passed), nine own checks and the clock report passed |
 
 ## Status
 
-The block is signed off at the figures above. The whole sign-off in both
-modes ended in SIGNOFF PASS (28 checks passed, goals 2 of 2), made with
-`--record` so that it wrote `runs/signoff.csv`, and all nine of the
-project's own checks passed on the same database (Vt mix, utilization, pin
-pairing, port registers, memory power, Liberty arcs, row seams, scan shift
-and the four-state reset simulation), as did the clock report at SS, TT and
-FF.
+Release 1.0 is signed off at the figures above. In the release run the whole
+sign-off in both modes ended in SIGNOFF PASS (28 checks passed, goals 2 of
+2, the record check 17 of 17), both from `make signoff` and with
+`--release`, and all nine of the project's own checks passed on the same
+database (Vt mix, utilization, pin pairing, port registers, memory power,
+Liberty arcs, row seams, scan shift and the four-state reset simulation), as
+did the clock report at SS, TT and FF. The lock check had no locked folder
+beside the clean checkout to compare with, and passed in the working copy.
 
 Closed: every check of the sign-off command in both modes, the nine own
 checks and the clock report. Open: nothing fails, and `signoff/pending`
@@ -118,7 +123,10 @@ reopen the frozen RTL.
   set of RC rules serves the slow and the fast corner.
 - Equivalence was proved with `scan_en` at 0, without the scan outputs,
   which only the own scan shift simulation exercises, by shifting a pattern
-  through every chain.
+  through every chain. The sign-off's RTL check of the routed netlist rests
+  1,523 of its 27,524 compare points on 20,000 random cycles instead of a
+  proof. The project's own proof is complete but covers the placed netlist,
+  before the clock tree, repair and the routed ECO.
 - The crossing check searched the `func` mode only, and the reset inputs'
   entry for `shift` is listed with its reason, not verified.
 - Flat timing of four instances covers the seam paths of the row check
