@@ -26,8 +26,8 @@ The figures below come from the release run `release_1_0`
 everything to GDS and the views, ran the whole sign-off, the project's own
 checks and the clock report at every corner on one database, followed by
 `signoff run signoff/chn.toml --release` on that build. They equal those of
-the earlier run `signoff_release` on the same files, whose record
-`runs/signoff.csv` holds. The RTL is the frozen one of commit `c28309d`.
+the earlier run `signoff_release` on the same files, which wrote the record
+`runs/signoff.csv`. The RTL is the frozen one of commit `c28309d`.
 Figures that touch the register files rest on their typical-only Liberty
 view and are estimates.
 
