@@ -176,7 +176,6 @@ proc lef_shapes {file macro_layer} {
 set m9_spans [supply_spans M9]
 set m7_spans [supply_spans M7]
 set shapes   [lef_shapes [view_file $design_top.lef] M7]
-set die      [$block getDieArea]
 set die_width [expr {double([$die dx]) / $dbu}]
 
 set problems {}
@@ -234,10 +233,10 @@ foreach name $signal_layers {
   set area 0.0
   foreach rect [dict get $cover $name] {
     lassign $rect x1 y1 x2 y2
-    set area [expr {$area + double($x2 - $x1) * ($y2 - $y1) / $dbu / $dbu}]
+    set area [expr {$area + double($x2 - $x1) * ($y2 - $y1)}]
   }
   puts $report [format "%-22s %d rectangles, %.2f %% of the outline" "$name obstruction" \
-    [llength [dict get $cover $name]] [expr {100.0 * $area * $dbu * $dbu / ([$die dx] * double([$die dy]))}]]
+    [llength [dict get $cover $name]] [expr {100.0 * $area / ([$die dx] * double([$die dy]))}]]
 }
 puts $report [format "%-22s %d" "signal pin shapes" $pin_count]
 puts $report [format "%-22s %d" "M8 supply pin shapes" [dict get $supply_pins M8]]
