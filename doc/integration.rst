@@ -250,12 +250,12 @@ written, which the core uses only after the next commit.
 The lock flag of slot ``s`` (``STATUS`` bit ``8 + s``) is set while the
 slot's lock average is at or above ``LOCK_THR`` (block specification, section
 3.6). It is cleared whenever the slot starts again, at a commit that
-enables the slot or changes its bin, at a core reset and at an engine
-restart (block specification, section 7.3). The flag is reliable when the bins on both sides
+enables the slot or changes its bin or step, at a core reset and at an engine
+restart (block specification, sections 7.2 and 7.3). The flag is reliable when the bins on both sides
 of each wanted channel are empty. When every bin carries a channel, the band
 edges of both neighbours pass into the bin, so a locked slot can read clear
 and a slot on a wrong step can read set. This is a known weakness of the lock
-detector, and the block is not changed for it in this release.
+detector, and the block is not changed for it in release 1.1.
 
 The table below gives the errors of the flag at the reset loop settings and
 ``LOCK_THR`` 10, from run ``lock_flag``. A missed lock is a clear flag on a
@@ -278,9 +278,10 @@ The last line counts slots that set the flag at some time within 500 us
 (8 MHz) or 667 us (6 MHz) from their start. Firmware should read the flag as
 follows.
 
-1. Take the first read no earlier than 250 us after the ``COMMIT`` that
-   starts the slot, or after the first lane sample that follows a core reset
-   or an engine restart.
+1. Take the first read no earlier than 250 us after the last ``COMMIT`` that
+   restarted the slot (one that enabled it or changed its bin or step), or
+   after the first lane sample that follows a core reset or an engine
+   restart.
 2. In a sparse band, where both neighbouring bins of every wanted channel are
    empty, one set read shows lock. On the 6 MHz raster a locked slot reads
    clear now and then (0.25% of reads), so a clear read is confirmed by
@@ -296,8 +297,11 @@ follows.
 5. A slot on a wrong step sets its flag at times in a fully loaded band, so
    the flag cannot replace a read-back of the steps written.
 
-A commit that changes only a slot's step does not restart the slot, and its
-lock average and flag carry over. The run does not cover that case.
+Release 1.0 does not restart a slot whose step alone changes, so its lock
+average and flag carry over from the old step (block specification, section
+13). With that release the first read counts from the last commit that
+enabled the slot or changed its bin, and a step change is followed by at least
+250 us of reads that are not trusted.
 
 5 Front End
 ===========

@@ -176,7 +176,9 @@ address or resource.
    * - Commit against a core reset
      - The reset clears the acknowledgement. A request that is still high when
        the core leaves reset is applied at once, in the first cycle after the
-       reset, since no frame has left the FFT yet. This includes a commit
+       reset, since no frame has left the FFT yet. It is compared with the
+       reset active registers, so it restarts every slot whose enable, bin or
+       step is not 0. This includes a commit
        acknowledged just before the reset whose request the ring had not yet
        dropped, which is applied a second time with the same values.
    * - Commit against a ring reset
@@ -186,6 +188,14 @@ address or resource.
        A commit in flight is either applied whole with the values written
        before the reset or not at all. This relies on the ring period being
        longer than the core's synchronizer delay.
+   * - Step write against a running slot
+     - A commit restarts the slot if its step register differs from the
+       active step in the cycle before the applying edge, and not if the same
+       value was written again. As for a new enable or bin, the slot sweeps
+       the frame that the applying boundary ends with its old state and
+       step, restarts at the next boundary, where its lock flag clears and
+       its gain takes ``AGC_GAIN0``, and sweeps the frame after the applying
+       boundary as its first with the new step.
    * - Commit against a frame boundary
      - The settings copied at the boundary that ends frame ``g`` first govern
        frame ``g + 1``. Frame ``g`` is captured and swept entirely with the

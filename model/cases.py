@@ -13,6 +13,7 @@ import numpy as np
 import channelizer as chn
 
 CASES = chn.REPO / "tests" / "cases"
+RELEASE = "1.0"
 
 
 # ============================================================================
@@ -271,7 +272,7 @@ def locked_case(name, raster, frames, lane, channels, slots, seed, coef, taps, v
     band, timing = sub_band(frames, raster, channels, rng)
     samples = quantize(band)
     writes = slot_writes(slots, raster, step_errors) + loop_writes(lane)
-    result = chn.run(samples, [(-1, writes)], coef, taps, trace=True)
+    result = chn.run(samples, [(-1, writes)], coef, taps, trace=True, release=RELEASE)
     save_case(name, samples, writes, result.outputs, steady_status(name, result, frames))
     print(f"{name}: {frames} frames, {len(result.outputs)} outputs, locked {result.locked:02x}")
     lock_summary(result, slots, timing, taps, frames)
@@ -322,7 +323,7 @@ def impulse(coef, taps, verbose):
         samples[n] = rng.integers(1024, 2048, 2) * rng.choice([-1, 1], 2)
     slots = {slot: (b, b + 16) for slot, b in enumerate([-9, -4, -1, 0, 1, 6, 11, 16])}
     writes = slot_writes(slots, 8) + loop_writes(0)
-    result = chn.run(samples, [(-1, writes)], coef, taps, trace=True)
+    result = chn.run(samples, [(-1, writes)], coef, taps, trace=True, release=RELEASE)
     save_case("impulse", samples, writes, result.outputs, steady_status("impulse", result, frames))
     print(f"impulse: {frames} frames, {len(result.outputs)} outputs, locked {result.locked:02x}")
 
@@ -357,7 +358,7 @@ def commit(coef, taps, verbose):
                if slot_config(after, slot) != slot_config(before, slot)]
     changes += [(0x08, step_value(8) + 4), (0x09, step_value(8, 0.02)), (0x0E, step_value(8, -0.02))]
 
-    first = chn.run(samples, [(-1, writes)], coef, taps, trace=True)
+    first = chn.run(samples, [(-1, writes)], coef, taps, trace=True, release=RELEASE)
     folder = save_case("commit", samples, writes, first.outputs, first.locked)
     write_hex(folder / "config2.hex", config_items(changes), 6)
     write_hex(folder / "range.hex", list(COMMIT_WINDOW), 4)
@@ -366,7 +367,7 @@ def commit(coef, taps, verbose):
 
     status = set()
     for boundary in range(COMMIT_WINDOW[0], COMMIT_WINDOW[1] + 1):
-        variant = chn.run(samples, [(-1, writes), (boundary, changes)], coef, taps, trace=True)
+        variant = chn.run(samples, [(-1, writes), (boundary, changes)], coef, taps, trace=True, release=RELEASE)
         write_hex(folder / f"expect_g{boundary:03d}.hex", output_items(variant.outputs), 12)
         status.add(steady_status("commit", variant, frames))
     if len(status) != 1:
@@ -436,7 +437,7 @@ def check_case(folder, coef, taps, rng):
     for name, commits in expected.items():
         reference = read_hex(folder / name)
         for label, history in histories.items():
-            result = chn.run(samples, commits, coef, taps, history=history, trace=name == status_run)
+            result = chn.run(samples, commits, coef, taps, history=history, trace=name == status_run, release=RELEASE)
             if output_items(result.outputs) != reference:
                 print(f"FAIL {folder.name}/{name} with {label} history")
                 passed = False
@@ -466,15 +467,14 @@ def restart_isolation(name, samples, writes, changes, boundaries, coef, taps):
     before = chn.Settings(shadow)
     chn.apply_writes(shadow, changes)
     after = chn.Settings(shadow)
-    moved = [slot for slot in range(chn.SLOTS) if after.enable[slot]
-             and (after.bin[slot] != before.bin[slot] or not before.enable[slot])]
+    moved = [slot for slot in range(chn.SLOTS) if after.enable[slot] and chn.restarts(after, before, slot, RELEASE)]
     if not moved:
         print(f"FAIL {name}: the second commit restarts no enabled slot")
         return False
 
     passed = True
     for boundary in boundaries:
-        result = chn.run(samples, [(-1, writes), (boundary, changes)], coef, taps)
+        result = chn.run(samples, [(-1, writes), (boundary, changes)], coef, taps, release=RELEASE)
         for slot in moved:
             fresh = chn.Slot(after.gain0)
             alone = []
@@ -508,12 +508,16 @@ def dump_case(folder, output, coef, taps):
 
 
 def main():
+    global CASES, RELEASE
     parser = argparse.ArgumentParser(description="Generate or check the testbench vectors.")
     parser.add_argument("cases", nargs="*", default=list(BUILDERS), help="case names (default: all)")
     parser.add_argument("--check", action="store_true", help="rerun the model on the committed vectors")
     parser.add_argument("--verbose", action="store_true", help="print the lock detector settling")
     parser.add_argument("--dump", type=pathlib.Path, help="write FFT input and output words to this folder")
+    parser.add_argument("--release", choices=chn.RELEASES, default=RELEASE, help="restart rule of the release")
+    parser.add_argument("--folder", type=pathlib.Path, default=CASES, help="folder of the case folders")
     arguments = parser.parse_args()
+    CASES, RELEASE = arguments.folder, arguments.release
 
     taps, coef = chn.read_coefficients()
     if taps != chn.read_taps():

@@ -347,7 +347,24 @@ def apply_writes(registers, writes):
             registers[address] = data
 
 
-def run(samples, commits, coef, taps, history=None, trace=False):
+RELEASES = ("1.0", "1.1")
+
+
+def restarts(settings, active, slot, release):
+    """True where a commit from active to settings restarts the slot.
+
+    Release 1.0 restarts a slot on a new enable or bin, and release 1.1 also
+    on a new step.
+    """
+    if release not in RELEASES:
+        raise ValueError(f"release {release} is none of {', '.join(RELEASES)}")
+    changed = settings.enable[slot] != active.enable[slot] or settings.bin[slot] != active.bin[slot]
+    if release != "1.0":
+        changed = changed or settings.step[slot] != active.step[slot]
+    return changed
+
+
+def run(samples, commits, coef, taps, history=None, trace=False, release="1.0"):
     """Run the chain on samples with a list of (boundary, writes) commits.
 
     A commit at boundary g copies the shadow registers after its writes at
@@ -359,7 +376,7 @@ def run(samples, commits, coef, taps, history=None, trace=False):
     A later commit that changes the lane restarts the engine at its boundary.
     The run then ends without sweeping frame g, and restart_frame holds g.
     The new lane's samples are a new run whose first commit holds every
-    write so far.
+    write so far. The release selects the restart rule of restarts().
     """
     y_re, y_im = filter_bank(samples, coef, taps, history)
     x_re, x_im = fft64(*fft_input(y_re, y_im))
@@ -381,7 +398,7 @@ def run(samples, commits, coef, taps, history=None, trace=False):
             apply_writes(shadow, writes)
             settings = Settings(shadow)
             for slot in range(SLOTS):
-                if settings.enable[slot] != active.enable[slot] or settings.bin[slot] != active.bin[slot]:
+                if restarts(settings, active, slot, release):
                     slots[slot].restart(settings.gain0)
             active = settings
 
