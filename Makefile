@@ -137,12 +137,16 @@ check_design:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/check_design
 
 # The whole sign-off, then the project's own checks, which read its power
-# report, and the clock report at every corner. All run even when one fails.
-signoff: gds views
+# report, and the clock report at every corner, first of the released block
+# and then of the patched one. All run even when one fails.
+signoff: gds views patch_gds patch_views
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	$(MAKE) --no-print-directory clock_report || status=1; \
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory patch_own_checks || status=1; \
+	$(MAKE) --no-print-directory patch_clock_report || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
@@ -181,12 +185,18 @@ check_model:
 	python3 model/cases.py --check
 
 # -----------------------------------------------------------------------------
+# Functional change after release
+# -----------------------------------------------------------------------------
+
+-include flow/patch.mk
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
 # Each check runs even when an earlier one fails, and the last line counts
 # them. The flow runs through detailed placement, with the chains stitched.
-CHECKS := check_design check_assertions check_model eq early check_floorplan
+CHECKS := check_design check_assertions check_model eq early check_floorplan check_design_patch
 
 check:
 	@passed=0; failed=0; \

@@ -1,0 +1,150 @@
+# ============================================================================
+# patch.mk: functional change on the released layout
+# ============================================================================
+
+# The released RTL, bench and layout scripts stay as they are. The change is
+# a set of patches in eco/, applied to a copy under build/eco, synthesized
+# with the released settings and carried into the released routed database.
+PATCH_DIR       := $(BUILD)/eco
+PATCH_COPY      := $(PATCH_DIR)/source
+PATCH_FILES     := $(sort $(wildcard eco/*.patch))
+PATCH_DESIGN    := $(PATCH_DIR)/design.json
+PATCH_RTL       := $(patsubst rtl/%,$(PATCH_COPY)/rtl/%,$(RTL_FILES))
+PATCH_SYNTH_DIR := $(PATCH_DIR)/synth
+
+.PHONY: patch_copy patch_synth
+
+# ----------------------------------------------------------------------------
+# Patched copy
+# ----------------------------------------------------------------------------
+
+$(PATCH_DESIGN): $(call stamps,$(RTL_FILES) $(BENCH_FILES) design.json $(PATCH_FILES) flow/patch_design.py)
+	rm -rf $(PATCH_COPY) && mkdir -p $(PATCH_COPY)
+	cp --parents $(RTL_FILES) $(BENCH_FILES) design.json $(PATCH_COPY)/
+	for file in $(PATCH_FILES); do \
+	  patch -p1 --forward --no-backup-if-mismatch -d $(PATCH_COPY) < $$file || exit 1; \
+	done
+	python3 flow/patch_design.py --copy $(PATCH_COPY) --output $@
+
+$(PATCH_RTL): $(PATCH_DESIGN) ;
+
+patch_copy: $(PATCH_DESIGN)
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched copy
+# ----------------------------------------------------------------------------
+
+$(PATCH_SYNTH_DIR)/$(TOP).v: $(PATCH_DESIGN) $(call stamps,$(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk)
+	$(call synthesize,$(TOP),$(PATCH_RTL),constraints/func.sdc,$(PATCH_SYNTH_DIR))
+
+patch_synth: $(PATCH_SYNTH_DIR)/$(TOP).v
+
+# ----------------------------------------------------------------------------
+# Changed registers and their cones
+# ----------------------------------------------------------------------------
+
+# Both netlists are linked flat and listed pin by pin. Random patterns on
+# every register, memory and port show which register's next state changed,
+# and the patched netlist's fan-in cones of those registers are listed for
+# the layout step.
+PATCH_LAYOUT_DIR := $(PATCH_DIR)/layout
+PATCH_FINAL_DIR  := $(PATCH_DIR)/final
+PATCH_LIBS       := $(foreach vt,LVT SLVT RVT, \
+                      $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+                    $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeregfile_32x46.lib
+
+.PHONY: patch_cones patch_layout patch_gds
+
+# $(call patch_table,NETLIST,TABLE)
+define patch_table
+	@mkdir -p $(PATCH_LAYOUT_DIR)/reports
+	env PATCH_NETLIST=$(1) PATCH_TABLE=$(2) LAYOUT_DIR=$(PATCH_LAYOUT_DIR) $(ROUTER) flow/patch_netlist.tcl \
+	  > $(2:.tsv=.log) 2>&1 || { tail -n 20 $(2:.tsv=.log); exit 1; }
+endef
+
+$(PATCH_DIR)/released.tsv: $(SYNTH_DIR)/$(TOP).v $(call stamps,flow/patch_netlist.tcl $(LAYOUT_COMMON))
+	$(call patch_table,$<,$@)
+
+$(PATCH_DIR)/patched.tsv: $(PATCH_SYNTH_DIR)/$(TOP).v $(call stamps,flow/patch_netlist.tcl $(LAYOUT_COMMON))
+	$(call patch_table,$<,$@)
+
+$(PATCH_DIR)/cones.tsv: $(PATCH_DIR)/released.tsv $(PATCH_DIR)/patched.tsv $(call stamps,flow/patch_cones.py)
+	python3 flow/patch_cones.py --released $(PATCH_DIR)/released.tsv --patched $(PATCH_DIR)/patched.tsv \
+	  $(addprefix --lib ,$(PATCH_LIBS)) --output $@ --report $(PATCH_DIR)/cones.rpt
+
+patch_cones: $(PATCH_DIR)/cones.tsv
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# The released routed block is the start. The new cells are placed with
+# every other cell locked, the nets they touch are routed again, and the
+# block is filled.
+$(PATCH_FINAL_DIR)/$(TOP).odb: $(PATCH_DIR)/cones.tsv $(FINAL_DIR)/$(TOP).odb $(call stamps,flow/patch_layout.tcl $(FINISH_COMMON))
+	@mkdir -p $(PATCH_LAYOUT_DIR)/reports $(PATCH_FINAL_DIR)
+	cp $(FINAL_DIR)/$(TOP).odb $(PATCH_LAYOUT_DIR)/release.odb
+	env LAYOUT_DIR=$(PATCH_LAYOUT_DIR) FINAL_DIR=$(PATCH_FINAL_DIR) \
+	  PATCH_CONES=$(PATCH_DIR)/cones.tsv $(ROUTER) flow/patch_layout.tcl > $(PATCH_LAYOUT_DIR)/patch.log 2>&1 \
+	  || { tail -n 40 $(PATCH_LAYOUT_DIR)/patch.log; exit 1; }
+	@cat $(PATCH_LAYOUT_DIR)/reports/patch.rpt
+
+$(PATCH_FINAL_DIR)/$(TOP).def $(PATCH_FINAL_DIR)/$(TOP).v: $(PATCH_FINAL_DIR)/$(TOP).odb ;
+
+patch_layout: $(PATCH_FINAL_DIR)/$(TOP).odb
+
+$(PATCH_FINAL_DIR)/$(TOP).gds: $(call stamps,flow/gds.py) $(PATCH_FINAL_DIR)/$(TOP).def
+	$(PYTHON_EXE) flow/gds.py --def $(PATCH_FINAL_DIR)/$(TOP).def --top $(TOP) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,L SL R,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef --lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
+	  $(foreach vt,L SL R,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --allow-empty 'fakeregfile_.*' \
+	  --output $@ > $(PATCH_FINAL_DIR)/gds.log 2>&1 || { tail -n 20 $(PATCH_FINAL_DIR)/gds.log; exit 1; }
+	@grep -h 'empty' $(PATCH_FINAL_DIR)/gds.log
+
+patch_gds: $(PATCH_FINAL_DIR)/$(TOP).gds
+
+# ----------------------------------------------------------------------------
+# Views, own checks and clock report of the patched block
+# ----------------------------------------------------------------------------
+
+# The view and check rules are the released ones, pointed at the patched
+# database. Utilization is judged at RTL freeze, on the released placement,
+# and the chains are the released ones, since the patch adds no register.
+PATCH_VIEW_DIR   := $(PATCH_DIR)/views
+PATCH_CHECK_DIR  := $(PATCH_DIR)/checks
+PATCH_SETTINGS   := VIEW_SOURCE=$(PATCH_FINAL_DIR)/$(TOP).odb VIEW_DIR=$(PATCH_VIEW_DIR) \
+                    CHECK_DIR=$(PATCH_CHECK_DIR) POWER_TABLE=$(BUILD)/signoff/$(TOP)-eco/power/instances.tsv \
+                    RESET_RTL="$(PATCH_RTL)"
+
+.PHONY: patch_views patch_own_checks patch_clock_report check_design_patch
+
+patch_views: $(PATCH_FINAL_DIR)/$(TOP).odb
+	@$(MAKE) --no-print-directory $(PATCH_SETTINGS) views
+
+patch_own_checks: $(PATCH_FINAL_DIR)/$(TOP).odb
+	@$(MAKE) --no-print-directory $(PATCH_SETTINGS) own_checks
+
+# One corner a session, as for the released block
+patch_clock_report: $(PATCH_FINAL_DIR)/$(TOP).odb
+	@mkdir -p $(PATCH_LAYOUT_DIR)/reports
+	@failed=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  rm -f $(PATCH_LAYOUT_DIR)/reports/clock_$$corner.rpt; \
+	  LAYOUT_DIR=$(PATCH_LAYOUT_DIR) CLOCK_DATABASE=$(PATCH_FINAL_DIR)/$(TOP).odb CLOCK_CORNER=$$corner \
+	    $(ROUTER) scripts/clock_report.tcl > $(PATCH_LAYOUT_DIR)/clock_$$corner.log 2>&1 || failed=1; \
+	  cat $(PATCH_LAYOUT_DIR)/reports/clock_$$corner.rpt || failed=1; \
+	done; \
+	exit $$failed
+
+# The patched copy's bench, coverage and mutants, as continuous integration
+# runs them
+check_design_patch: $(PATCH_DESIGN)
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(BUILD)/signoff/check_design_patch
