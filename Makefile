@@ -6,7 +6,11 @@ SHELL := /bin/bash
 MAKEFLAGS += --no-builtin-rules
 .SUFFIXES:
 .DELETE_ON_ERROR:
-.SECONDARY:
+
+# Every built file is kept and judged by its own time. Under .SECONDARY the
+# shared stamps counted as intermediate, so a check that was built for the
+# first time remade the views behind them.
+.NOTINTERMEDIATE:
 .DEFAULT_GOAL := all
 
 ifeq ($(FLOW_HOME),)
