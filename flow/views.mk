@@ -74,7 +74,7 @@ MEMORY_MASTERS  := fakeregfile_64x64 fakeregfile_32x46
 MEMORY_MODELS   := $(MEMORY_MASTERS:%=macros/%.sv)
 
 OWN_CHECKS      := check_vt check_utilization check_pins check_ports check_memory_power \
-                   check_liberty check_row check_scan check_reset
+                   check_liberty check_row check_views_sdc check_scan check_reset
 
 .PHONY: own_checks $(OWN_CHECKS)
 
@@ -150,6 +150,25 @@ row_hold: $(ROW_INPUTS) $(VIEW_DIR)/chn_ff.spef
 	$(call run_check,row_seams,row_hold,env VIEW_CORNER=ff ROW_CHECK=hold ROW_DIR=$(ROW_DIR)/hold $(ROUTER) scripts/check_row.tcl)
 
 # ----------------------------------------------------------------------------
+# Constraint views in a plain timing session
+# ----------------------------------------------------------------------------
+
+# Each mode's view is read with the netlist, the SS parasitics and the kit's
+# libraries alone, as the chip reads it. The session runs in OpenSTA, because
+# the router passes the rising clock edge through a clock gate whose test pin
+# is held at 1, and so misses the registers that OpenSTA leaves untimed.
+STA             ?= sta -no_init -no_splash -exit -threads $(THREADS)
+SDC_VIEW_CHECKS := $(VIEW_MODES:%=sdc_view_%)
+
+.PHONY: $(SDC_VIEW_CHECKS)
+
+check_views_sdc:
+	@$(MAKE) --no-print-directory -k $(SDC_VIEW_CHECKS)
+
+$(SDC_VIEW_CHECKS): sdc_view_%: scripts/check_views_sdc.tcl $(VIEW_DIR)/chn.v $(VIEW_DIR)/chn_ss.spef $(VIEW_DIR)/chn_%.sdc
+	$(call run_check,sdc_views,sdc_view_$*,env VIEW_MODE=$* $(STA) scripts/check_views_sdc.tcl)
+
+# ----------------------------------------------------------------------------
 # Simulations of the netlist
 # ----------------------------------------------------------------------------
 
@@ -181,15 +200,16 @@ check_scan: tests/scan/scan_tb.sv $(VIEW_DIR)/chn.v $(CELL_MODELS) $(MEMORY_MODE
 # Both resets run in four states from power-up, on the RTL and on the
 # netlist, with the memories left unknown.
 RESET_INPUTS    := tests/reset/reset_tb.sv $(MEMORY_MODELS) $(CELL_MODELS)
+RESET_RTL       ?= $(RTL_FILES)
 
 .PHONY: reset_rtl reset_netlist
 
 check_reset:
 	@$(MAKE) --no-print-directory -k reset_rtl reset_netlist
 
-reset_rtl: $(RESET_INPUTS) $(RTL_FILES)
+reset_rtl: $(RESET_INPUTS) $(RESET_RTL)
 	$(call run_check,reset_known,reset_rtl,$(call simulate,reset_tb, \
-	  $(RTL_FILES) $(MEMORY_MODELS) $(CELL_MODELS) tests/reset/reset_tb.sv +label=rtl))
+	  $(RESET_RTL) $(MEMORY_MODELS) $(CELL_MODELS) tests/reset/reset_tb.sv +label=rtl))
 
 reset_netlist: $(RESET_INPUTS) $(VIEW_DIR)/chn.v
 	$(call run_check,reset_known,reset_netlist,$(call simulate,reset_tb, \
