@@ -34,7 +34,7 @@ patch_copy: $(PATCH_DESIGN)
 # Synthesis of the patched copy
 # ----------------------------------------------------------------------------
 
-$(PATCH_SYNTH_DIR)/$(TOP).v: $(PATCH_DESIGN) $(call stamps,$(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk)
+$(PATCH_SYNTH_DIR)/$(TOP).v: $(call stamps,$(PATCH_RTL) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk)
 	$(call synthesize,$(TOP),$(PATCH_RTL),constraints/func.sdc,$(PATCH_SYNTH_DIR))
 
 patch_synth: $(PATCH_SYNTH_DIR)/$(TOP).v
@@ -66,13 +66,13 @@ define patch_table
 	  > $(2:.tsv=.log) 2>&1 || { tail -n 20 $(2:.tsv=.log); exit 1; }
 endef
 
-$(PATCH_DIR)/released.tsv: $(SYNTH_DIR)/$(TOP).v $(call stamps,flow/patch_netlist.tcl $(LAYOUT_COMMON))
-	$(call patch_table,$<,$@)
+$(PATCH_DIR)/released.tsv: $(call stamps,$(SYNTH_DIR)/$(TOP).v flow/patch_netlist.tcl $(LAYOUT_COMMON))
+	$(call patch_table,$(SYNTH_DIR)/$(TOP).v,$@)
 
-$(PATCH_DIR)/patched.tsv: $(PATCH_SYNTH_DIR)/$(TOP).v $(call stamps,flow/patch_netlist.tcl $(LAYOUT_COMMON))
-	$(call patch_table,$<,$@)
+$(PATCH_DIR)/patched.tsv: $(call stamps,$(PATCH_SYNTH_DIR)/$(TOP).v flow/patch_netlist.tcl $(LAYOUT_COMMON))
+	$(call patch_table,$(PATCH_SYNTH_DIR)/$(TOP).v,$@)
 
-$(PATCH_DIR)/cones.tsv: $(PATCH_DIR)/released.tsv $(PATCH_DIR)/patched.tsv $(call stamps,flow/patch_cones.py)
+$(PATCH_DIR)/cones.tsv: $(call stamps,$(PATCH_DIR)/released.tsv $(PATCH_DIR)/patched.tsv flow/patch_cones.py)
 	python3 flow/patch_cones.py --released $(PATCH_DIR)/released.tsv --patched $(PATCH_DIR)/patched.tsv \
 	  $(addprefix --lib ,$(PATCH_LIBS)) --output $@ --report $(PATCH_DIR)/cones.rpt
 
@@ -85,7 +85,7 @@ patch_cones: $(PATCH_DIR)/cones.tsv
 # The released routed block is the start. The new cells are placed with
 # every other cell locked, the nets they touch are routed again, and the
 # block is filled.
-$(PATCH_FINAL_DIR)/$(TOP).odb: $(PATCH_DIR)/cones.tsv $(FINAL_DIR)/$(TOP).odb $(call stamps,flow/patch_layout.tcl $(FINISH_COMMON))
+$(PATCH_FINAL_DIR)/$(TOP).odb: $(call stamps,$(PATCH_DIR)/cones.tsv $(FINAL_DIR)/$(TOP).odb flow/patch_layout.tcl $(FINISH_COMMON))
 	@mkdir -p $(PATCH_LAYOUT_DIR)/reports $(PATCH_FINAL_DIR)
 	cp $(FINAL_DIR)/$(TOP).odb $(PATCH_LAYOUT_DIR)/release.odb
 	env LAYOUT_DIR=$(PATCH_LAYOUT_DIR) FINAL_DIR=$(PATCH_FINAL_DIR) \
@@ -97,7 +97,7 @@ $(PATCH_FINAL_DIR)/$(TOP).def $(PATCH_FINAL_DIR)/$(TOP).v: $(PATCH_FINAL_DIR)/$(
 
 patch_layout: $(PATCH_FINAL_DIR)/$(TOP).odb
 
-$(PATCH_FINAL_DIR)/$(TOP).gds: $(call stamps,flow/gds.py) $(PATCH_FINAL_DIR)/$(TOP).def
+$(PATCH_FINAL_DIR)/$(TOP).gds: $(call stamps,flow/gds.py $(PATCH_FINAL_DIR)/$(TOP).def)
 	$(PYTHON_EXE) flow/gds.py --def $(PATCH_FINAL_DIR)/$(TOP).def --top $(TOP) \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -148,3 +148,31 @@ patch_clock_report: $(PATCH_FINAL_DIR)/$(TOP).odb
 check_design_patch: $(PATCH_DESIGN)
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(BUILD)/signoff/check_design_patch
+
+# ----------------------------------------------------------------------------
+# DRC on further windows
+# ----------------------------------------------------------------------------
+
+# The sign-off judges 36 of the die's 176 windows of 10 um, drawn by its
+# seed (0 in a whole run). Each further seed draws another 36, and the
+# report lists which windows have been judged against those that hold a cell,
+# fill cell or net that the patch changed.
+PATCH_DRC_SEEDS ?= 1 2 3 4 5 6 7 8
+PATCH_DRC_RUNS  := $(PATCH_DRC_SEEDS:%=$(BUILD)/signoff/$(TOP)-eco-drc%/report.json)
+PATCH_CELL_LEFS := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+
+.PHONY: patch_drc
+
+# The stream carries its date, so a run follows the layout's content instead.
+$(BUILD)/signoff/$(TOP)-eco-drc%/report.json: $(call stamps,$(PATCH_FINAL_DIR)/$(TOP).def flow/gds.py) | $(PATCH_FINAL_DIR)/$(TOP).gds
+	signoff run signoff/$(TOP)_eco.toml --only drc --seed $* -j $(THREADS) --out $(@D)
+
+$(PATCH_DIR)/drc_windows.rpt: $(PATCH_DRC_RUNS) $(call stamps,scripts/drc_windows.py $(FINAL_DIR)/$(TOP).def)
+	$(PYTHON_EXE) scripts/drc_windows.py --before $(FINAL_DIR)/$(TOP).def --after $(PATCH_FINAL_DIR)/$(TOP).def \
+	  $(addprefix --lef ,$(PATCH_CELL_LEFS)) \
+	  $(if $(wildcard $(BUILD)/signoff/$(TOP)-eco/drc),--run 0=$(BUILD)/signoff/$(TOP)-eco) \
+	  $(foreach seed,$(PATCH_DRC_SEEDS),--run $(seed)=$(BUILD)/signoff/$(TOP)-eco-drc$(seed)) \
+	  --output $@
+
+patch_drc: $(PATCH_DIR)/drc_windows.rpt
