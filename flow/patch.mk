@@ -176,3 +176,20 @@ $(PATCH_DIR)/drc_windows.rpt: $(PATCH_DRC_RUNS) $(call stamps,scripts/drc_window
 	  --output $@
 
 patch_drc: $(PATCH_DIR)/drc_windows.rpt
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+.PHONY: patch_picture
+
+$(PATCH_LAYOUT_DIR)/route.png: $(call stamps,flow/route_picture.tcl $(PATCH_FINAL_DIR)/$(TOP).def)
+	LAYOUT_DIR=$(PATCH_LAYOUT_DIR) FINAL_DIR=$(PATCH_FINAL_DIR) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit -threads 4 flow/route_picture.tcl > $(PATCH_LAYOUT_DIR)/route_picture.log 2>&1 \
+	  || { tail -n 20 $(PATCH_LAYOUT_DIR)/route_picture.log; exit 1; }
+
+$(PATCH_LAYOUT_DIR)/patch_map.png: $(call stamps,flow/patch_map.py $(FINAL_DIR)/$(TOP).def $(PATCH_FINAL_DIR)/$(TOP).def)
+	$(PYTHON_EXE) flow/patch_map.py --before $(FINAL_DIR)/$(TOP).def --after $(PATCH_FINAL_DIR)/$(TOP).def \
+	  $(addprefix --lef ,$(PATCH_CELL_LEFS)) --output $@
+
+patch_picture: $(PATCH_LAYOUT_DIR)/route.png $(PATCH_LAYOUT_DIR)/patch_map.png

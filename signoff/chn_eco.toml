@@ -190,3 +190,22 @@ max    = 0
 [[goal]]
 figure = "cells_resized"
 max    = 0
+
+# -----------------------------------------------------------------------------
+# Faults of the change
+# -----------------------------------------------------------------------------
+
+# The sign-off's draw of mutants holds none in the new comparison, so faults
+# of it are planted in the patched copy, and the bench of release 1.1 must
+# catch each one.
+[[fault]]
+patch = "eco/faults/step_high_byte.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/step_enabled_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/step_kept_at_reset.patch"
+fails = "bench"
