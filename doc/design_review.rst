@@ -181,3 +181,86 @@ the design was changed where the case held. The table keeps the result.
      - ``+test=core_reset`` and ``+test=ring_reset`` with four-cycle pulses
        off the clock edge, the four-state reset simulation, and the sign-off
        crossing check.
+
+Review of Release 1.1
+=====================
+
+The change of release 1.1, a commit that changes a slot's step restarts the
+slot, was reviewed against the specification and the RTL patch by working
+the cases below through both, cycle by cycle where it mattered, and by
+simulating the patched RTL. The RTL did what the specification said in every
+case run. The faults were in the specification text, the model, the test data
+and the bench, and the table keeps them with their fixes. Rows R6 and S4 above
+give the restart rule of release 1.0, which restarted a slot on a new enable
+or bin alone.
+
+.. list-table:: Release 1.1 findings
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The released bench fails on the patched RTL. The commit case's second
+       commit changes only slot 0's step (0x2697 to 0x269b), and its lists,
+       made with the release 1.0 rule, keep slot 0 running, so at boundary
+       494 it still has an output in frame 495, where release 1.1 gives its
+       first output in frame 498. Rebuilt under release 1.1 the case has no
+       steady lock status (0x38 at boundaries 498 and 505, 0x39 elsewhere).
+       The ring run's gain checks after a reset with a commit pending expect
+       0x400 on disabled slots whose step is not 0.
+     - Medium
+     - The model takes the restart rule behind a release setting, so the
+       released cases stay. The release 1.1 bench holds the commit case's
+       step-only slot to the rules of a restart after the boundary instead of
+       the lists, and its gain checks follow the release 1.1 rule.
+     - ``+test=ring`` and ``+test=commit_reset`` of the release 1.1 bench,
+       which fail on the frozen RTL.
+   * - V2
+     - A step-only commit applied at the boundary that ends frame ``g``: the
+       slot is still swept in frame ``g`` with its old state and step, and
+       its lock flag and gain change only at the next boundary, 64 cycles or
+       more after the applying edge. The new interface row said the restart
+       came at the applying boundary.
+     - Medium
+     - Section 7.2 of the specification and the interface row now give the
+       boundary that ends frame ``g + 1`` as the restart, where the flag
+       clears and the gain takes ``AGC_GAIN0``, and say that a read right
+       after the commit can still show the old values.
+     - ``+test=step``, which stops the input between the two boundaries and
+       reads the old status and gains, then the new ones after the second.
+   * - V3
+     - A commit pending across a core reset, with a disabled slot whose step
+       is not 0 and ``AGC_GAIN0`` at 0x5e1: the patched RTL compares with the
+       reset active registers and restarts the slot, so its gain reads 0x5e1
+       where release 1.0 gave 0x400. The text said the comparison was made
+       when the request reaches the core.
+     - Medium
+     - The specification gives the comparison in the cycle before the
+       applying edge, and sections 6 and 13 and the interface row "Commit
+       against a core reset" state that the first commit after a core reset
+       restarts every slot whose enable, bin or step is not 0.
+     - ``+test=step`` (first commit after a core reset: slots with a step
+       read the new initial gain, the slot with step 0 reads 0x400) and the
+       gain check of ``+test=ring``.
+   * - V4
+     - A step write on a disabled slot together with a new ``AGC_GAIN0``:
+       ``GAIN`` then reads the new value, though the text said the restart
+       only cleared the slot's state and flag.
+     - Low
+     - Section 7.2 says that the restart of a disabled slot loads
+       ``AGC_GAIN0`` into the gain that ``GAIN`` shows.
+     - ``+test=step`` (disabled slot 7, gain 0x5e1 taken on a new step and
+       kept on a rewrite of the same step with another gain).
+   * - V5
+     - Text that still described release 1.0 without saying so: the README,
+       the integration notes' sign-off state and lock flag section, the model
+       notes and the bench comments on the restart rule.
+     - Low
+     - Each is updated or marked as release 1.0. The release 1.1 bench
+       carries the new rule in its comments, and the released bench keeps
+       its own.
+     - Reading of the documents.

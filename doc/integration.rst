@@ -83,7 +83,8 @@ into one row, reads the parasitics of each, and times every path that crosses
 a seam, with ``clk`` and ``ring_clk`` reaching the four south-west corners at
 the same time. The abutted pins join without wire or load beyond the
 neighbour's pin. The table below gives the worst seam path of run
-``signoff_release``, over the 351 west inputs of instances 1 to 3.
+``signoff_eco``, over the 351 west inputs of instances 1 to 3. Release 1.0
+(run ``signoff_release``) gave the same figures.
 
 =====  ======  ===========  ==================
 Check  Corner  Worst slack  Endpoint
@@ -115,19 +116,22 @@ other. In ``shift`` mode both run at 10 ns.
 The chip's spine balances its own registers against the block's. The table
 below gives the latency of the block's registers from the clock pin, with
 the port driven by a ``BUFx4`` and extracted parasitics, from the clock
-report of run ``signoff_release`` (``make clock_report``). The mean is taken
-midway between each register's early and late arrival, as the port budgets
-take it, and the late maximum includes the 5% derate.
+report of run ``signoff_eco`` (``make patch_clock_report``). The mean is
+taken midway between each register's early and late arrival, as the port
+budgets take it, and the late maximum includes the 5% derate. The tree is
+that of release 1.0, whose figures (``make clock_report``) lie within 0.8 ps
+of these, since the wires that the patch redrew load the tree a little
+differently.
 
 ============  ======  =========  ========  ========  =============
 Clock         Corner  Mean (ps)  Min (ps)  Max (ps)  Late max (ps)
 ============  ======  =========  ========  ========  =============
-``clk``       SS      223.4      217.7     238.8     254.7
-``clk``       TT      172.6      165.3     184.1     196.0
-``clk``       FF      145.3      136.7     154.2     165.1
-``ring_clk``  SS      173.2      167.8     192.9     208.0
-``ring_clk``  TT      135.5      130.4     150.0     161.3
-``ring_clk``  FF      115.2      110.0     127.0     136.3
+``clk``       SS      223.7      217.7     239.5     255.5
+``clk``       TT      172.8      165.3     184.6     196.5
+``clk``       FF      145.4      136.7     154.5     165.4
+``ring_clk``  SS      173.8      168.2     193.2     208.3
+``ring_clk``  TT      136.0      130.7     150.3     161.5
+``ring_clk``  FF      115.6      110.3     127.2     136.5
 ============  ======  =========  ========  ========  =============
 
 The Liberty views give the same tree as ``max_clock_tree_path`` and
@@ -338,7 +342,7 @@ which lie at the same heights in every instance, can also be joined across
 the 2.592 um between the strap ends at a seam.
 
 The static drop of the block is measured from its M9 straps, each held at
-the supply over its whole length, in the sign-off run ``signoff_release`` at the
+the supply over its whole length, in the sign-off run ``signoff_eco`` at the
 typical corner (0.7 V) with the workload's activity. The register files'
 power in it comes from their typical-only Liberty view, so the figures are
 estimates.
@@ -382,8 +386,11 @@ inside the south and north edges, with no cell in that margin.
 8 Hand-off Views
 ================
 
-Every view is built from the routed block by ``make signoff``, or on its own
-by the target in the table below, into ``build/views`` unless noted. The
+Every view of release 1.1 is built from the patched routed block by ``make
+signoff``, or on its own by the target in the table below, into
+``build/eco/views`` unless noted. The views of release 1.0 come from the
+released routed block by ``make gds views``, into ``build/final`` and
+``build/views``, and differ from those of release 1.1 as section 9 lists. The
 register files have no layout in the kit, so their cells in the GDS are empty
 and take the memory's own layout at chip assembly.
 
@@ -396,31 +403,31 @@ and take the memory's own layout at chip assembly.
      - Target
      - Contents
    * - GDS
-     - ``build/final/chn.gds``
-     - ``make gds``
+     - ``build/eco/final/chn.gds``
+     - ``make patch_gds``
      - Layout of the block, register files as empty cells
    * - LEF abstract
      - ``chn.lef``
-     - ``make views``
+     - ``make patch_views``
      - Outline, signal pins on M4 to M6, supply pins on M8 and M9,
        obstructions over M1 to M6, the M7 columns, M8 and M9 straps
    * - Netlist
      - ``chn.v``
-     - ``make views``
+     - ``make patch_views``
      - Verilog of the routed block, scan chains included, without taps and
        fill
    * - SPEF
      - ``chn_ss.spef``, ``chn_tt.spef``, ``chn_ff.spef``
-     - ``make views``
+     - ``make patch_views``
      - Parasitics of the routed block at each corner
    * - SDC
      - ``chn_func.sdc``, ``chn_shift.sdc``
-     - ``make views``
+     - ``make patch_views``
      - Constraints of each mode, with the port budgets of the block
        specification, section 12.2
    * - Liberty
      - ``chn_ss.lib``, ``chn_tt.lib``, ``chn_ff.lib``
-     - ``make views``
+     - ``make patch_views``
      - Timing model of the ``func`` mode at each corner
 
 Each Liberty view is written in a session with its corner alone, from the
@@ -440,13 +447,18 @@ through the register files rest on their typical-only view and are estimates.
 Each SDC reads in a timing session that has the kit's cell libraries, the
 register files' Liberty, the netlist and the SPEF, and names no other file.
 The port budgets count from the clock pin of one register of the block, the
-one nearest the mean latency of its clock, which the file names. In
-OpenSTA, a clock gate whose ``SE`` pin is held at 1 by case analysis passes
-no clock edge, so a session with ``chn_shift.sdc`` alone leaves 14,472
-endpoints behind the 27 clock gates untimed, which the sign-off command
-times. Holding the ``SE`` pins of the scan flops at 1 instead of the
-``scan_en`` port times them all, and leaves only the gates' own ``SE`` pins
-unconstrained.
+one nearest the mean latency of its clock, which the file names.
+
+In OpenSTA, a clock gate whose ``SE`` pin is held at 1 by case analysis
+passes no rising clock edge, because the kit's gate has that arc only in a
+timing group that the held pin turns off. The ``shift`` view therefore holds
+the ``SE`` pins of the 8,839 scan flops at 1 in place of the ``scan_en``
+port, so that every register is timed in a session with the view alone. Only
+the test pins of the 27 clock gates stay unconstrained, since ``scan_en`` is
+static in both modes and has no budget. Before this change the view held the
+port, and such a session left 14,472 endpoints untimed. The own check
+``sdc_views`` reads each mode's view in that way and fails on any other
+unconstrained endpoint.
 
 The scan chains, their order and their inversion at every flop are described
 in the block specification, section 11.
@@ -454,11 +466,30 @@ in the block specification, section 11.
 9 Sign-off State
 ================
 
-The block is signed off. The sign-off command passed every check in both
-modes on the routed block of run ``signoff_release``, with setup +30.8 ps at
-SS and hold +9.4 ps at FF, and the project's nine own checks passed on the
-same database, among them the row check of section 1.4 and the Liberty views
+Release 1.1 is signed off. Under its own configuration, with the frozen
+table of the change, the sign-off command passed every check in both modes
+on the patched routed block of run ``signoff_eco``, with setup +30.9 ps at
+SS and hold +9.4 ps at FF, and the project's ten own checks passed on the
+same database, among them the row check of section 1.4, the Liberty views
 against the block's own timing (0 of 6,816 figures more than 10 ps apart,
-the worst 0.54 ps). Figures that rest on the register files' typical-only
-Liberty view (paths through the register files, power and IR drop) are
-estimates.
+the worst 0.54 ps) and the reading of both SDC views in OpenSTA. Figures that
+rest on the register files' typical-only Liberty view (paths through the
+register files, power and IR drop) are estimates.
+
+The table below lists how the views of release 1.1 differ from those of
+release 1.0.
+
+===========  ===================================================================
+View         Difference from release 1.0
+===========  ===================================================================
+GDS          359 cells added and 81 removed, 912 nets with changed wires, fill
+             redone where cells changed
+LEF          None, byte for byte
+Netlist      The new restart comparison in ``cfg_regs``
+SPEF         Parasitics of the redrawn nets and their neighbours
+SDC          Each port budget may count from another register near the mean
+             clock latency, with the same values
+Liberty      Arc values that follow the block's timing, by up to 1.7 ps at SS
+             on the ``ring_clk`` tree and the ring outputs, whose clock
+             latency moved with the redrawn wires' coupling
+===========  ===================================================================

@@ -36,3 +36,7 @@ release_route,10,detailed route,50350,8851,7809.1,25.1,0,3.6,0,0,release_1_0
 release_eco,10,routed ECO,50976,8851,7855.8,25.1,0,9.9,0,0,release_1_0
 signoff_release,10,whole sign-off (--record),50976,8851,7855.8,30.8,0,9.4,0,0,release_1_0
 release_1_0,10,whole sign-off (--release),50976,8851,7855.8,30.8,0,9.4,0,0,release_1_0
+eco_patch,10,routed ECO of release 1.1,51254,8851,7883.6,25.1,0,9.9,0,0,eco_1_1
+signoff_eco,10,whole sign-off of chn-eco (--record),51254,8851,7883.6,30.9,0,9.4,0,0,eco_1_1
+eco_faults,10,faults of chn-eco (--only faults),,,,,,,,,eco_1_1
+eco_drc,10,DRC draws of chn-eco (--only drc),,,,,,,,0,eco_1_1
