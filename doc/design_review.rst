@@ -264,3 +264,15 @@ or bin alone.
        carries the new rule in its comments, and the released bench keeps
        its own.
      - Reading of the documents.
+
+The other cases worked through held in the RTL and the text: a step change
+in the same commit as a bin change (one restart) or a lane change (the
+engine restart restarts every slot and leaves no slot restart pending), a
+commit applied after the 1,024-cycle wait, two slots on one bin with one of
+them given a new step (only that slot restarts), a commit pending across a
+core reset or a ring reset (applied whole or dropped whole, as the model
+gives), the first packet after a ring reset followed by a rewrite of the
+same settings (no restart), two commits one boundary apart, the old step
+written back before ``COMMIT`` (no restart), a step write refused while a
+commit is pending, and the sweep overlap, which cannot occur, since
+boundaries are at least 64 cycles apart and a sweep lasts 24.

@@ -254,8 +254,8 @@ written, which the core uses only after the next commit.
 The lock flag of slot ``s`` (``STATUS`` bit ``8 + s``) is set while the
 slot's lock average is at or above ``LOCK_THR`` (block specification, section
 3.6). It is cleared whenever the slot starts again, at a commit that
-enables the slot or changes its bin or step, at a core reset and at an engine
-restart (block specification, sections 7.2 and 7.3). The flag is reliable when the bins on both sides
+enables or disables the slot or changes its bin or step, at a core reset and
+at an engine restart (block specification, sections 7.2 and 7.3). The flag is reliable when the bins on both sides
 of each wanted channel are empty. When every bin carries a channel, the band
 edges of both neighbours pass into the bin, so a locked slot can read clear
 and a slot on a wrong step can read set. This is a known weakness of the lock
