@@ -468,7 +468,8 @@ in the block specification, section 11.
 
 Release 1.1 is signed off. Under its own configuration, with the frozen
 table of the change, the sign-off command passed every check in both modes
-on the patched routed block of run ``signoff_eco``, with setup +30.9 ps at
+on the patched routed block of runs ``signoff_eco`` and ``release_1_1``, the
+second with ``--release`` from a clean checkout, with setup +30.9 ps at
 SS and hold +9.4 ps at FF, and the project's ten own checks passed on the
 same database, among them the row check of section 1.4, the Liberty views
 against the block's own timing (0 of 6,816 figures more than 10 ps apart,

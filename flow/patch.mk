@@ -157,7 +157,7 @@ check_design_patch: $(PATCH_DESIGN)
 # seed (0 in a whole run). Each further seed draws another 36, and the
 # report lists which windows have been judged against those that hold a cell,
 # fill cell or net that the patch changed.
-PATCH_DRC_SEEDS ?= 1 2 3 4 5 6 7 8
+PATCH_DRC_SEEDS ?= $(shell seq 1 22)
 PATCH_DRC_RUNS  := $(PATCH_DRC_SEEDS:%=$(BUILD)/signoff/$(TOP)-eco-drc%/report.json)
 PATCH_CELL_LEFS := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                    $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef

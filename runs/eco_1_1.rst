@@ -228,34 +228,44 @@ that stock blocks break. The table below is its report.
    6             36     5            129              85
    7             36     5            134              88
    8             36     5            139              93
+   9             36     5            144              97
+   10            36     3            147              98
+   11            36     3            150             100
+   12            36     0            150             100
+   13            36     2            152             100
+   14            36     1            153             101
+   15            36     1            154             102
+   16            36     1            155             102
+   17            36     0            155             102
+   18            36     2            157             103
+   19            36     2            159             105
+   20            36     0            159             105
+   21            36     1            160             105
+   22            36     2            162             107
 
-   windows judged                        139 of 176
-   changed windows judged                 93 of 116
-   changed windows not judged             23
+   windows judged                        162 of 176
+   changed windows judged                107 of 116
+   changed windows not judged              9
      column  0 line  0 (x    0.00, y    0.00 um)
-     column  0 line  2 (x    0.00, y   19.34 um)
-     column  0 line  9 (x    0.00, y   87.04 um)
-     column  1 line  1 (x    9.96, y    9.67 um)
-     column  1 line  3 (x    9.96, y   29.01 um)
-     column  1 line  4 (x    9.96, y   38.68 um)
      column  1 line 10 (x    9.96, y   96.71 um)
-     column  2 line  3 (x   19.93, y   29.01 um)
-     column  3 line  6 (x   29.89, y   58.03 um)
      column  6 line  2 (x   59.78, y   19.34 um)
      column  6 line  5 (x   59.78, y   48.35 um)
      column  6 line  6 (x   59.78, y   58.03 um)
-     column  6 line  7 (x   59.78, y   67.70 um)
-     column  6 line  8 (x   59.78, y   77.37 um)
      column  7 line  2 (x   69.74, y   19.34 um)
      column  7 line  8 (x   69.74, y   77.37 um)
-     column  7 line 10 (x   69.74, y   96.71 um)
-     column  8 line  4 (x   79.70, y   38.68 um)
-     column 12 line  7 (x  119.56, y   67.70 um)
-     column 14 line 10 (x  139.48, y   96.71 um)
-     column 15 line  6 (x  149.44, y   58.03 um)
      column 15 line  9 (x  149.44, y   87.04 um)
      column 15 line 10 (x  149.44, y   96.71 um)
-   windows not judged                     37
+   windows not judged                     14
+
+After 23 draws (seed 0 of the whole run and seeds 1 to 22), 107 of the 116
+changed windows and 162 of the 176 had been judged. The draws had slowed to
+about one new window each, because the nine changed windows left are sparse:
+seven hold only wires that the patch redrew across them (three over the
+middle memory column, one beside it, two at the east edge and one at the
+south-west corner), and two also hold new cells and fill (column 1 of line
+10 and column 7 of line 8). They
+stay open as ``eco_drc_windows`` in ``signoff/pending``, and
+``scripts/drc_windows.py`` fails until every changed window is judged.
 
 8 What Failed on the Way
 ========================
@@ -278,7 +288,8 @@ that stock blocks break. The table below is its report.
 9 Unchecked
 ===========
 
-- DRC: the windows not judged by any draw are listed in section 7.
+- DRC: 9 of the 116 windows with a change, and 14 of the 176 in all, were not
+  judged by any of the 23 draws (section 7).
 - The patch was found by random patterns, which show a changed register but
   do not prove the others unchanged. The sign-off's equivalence check of the
   routed netlist against the resynthesized one proved every register.
@@ -286,3 +297,35 @@ that stock blocks break. The table below is its report.
   repairing, never fired and was not forced to.
 - The lock-flag statistics of run ``lock_flag`` were not rerun for slots
   restarted by a step change.
+
+10 Release Run
+==============
+
+Release 1.1 is commit ``865edae``. From a clean clone of it, with an empty
+home folder and no build folder, ``make THREADS=8 signoff`` and then
+``signoff run signoff/chn_eco.toml --release -j 8`` were run (run
+``release_1_1``), beside DRC draws of section 7 that took up to 8 more
+threads.
+
+.. code-block:: text
+
+   make signoff exit 0 after 4459 s
+     SIGNOFF PASS chn: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+     own checks: 10 passed, 0 failed                      (release 1.0)
+     SIGNOFF PASS chn-eco: 30 passed; not applicable: lock, antenna, rebuilt, levels
+     own checks: 10 passed, 0 failed                      (release 1.1)
+     clock report at SS, TT and FF passed for each release
+   signoff --release exit 0 after 1604 s
+     PASS  faults       3 of 3 items passed
+     PASS  goals        6 of 6 items passed
+     PASS  record      17 of 17 items passed
+     SIGNOFF PASS chn-eco: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+Of the 99 figures of the release run only the RTL simulation's run time
+differed from those of run ``signoff_eco``. The DEF of both releases, the
+views of release 1.1 (LEF, netlist, SDC and Liberty), the clock reports and
+the own checks' lines were byte-identical to the working build's, and so
+every figure in the README was repeated. The lock check had no locked folder
+beside the clone and printed N/A; it passes in the working copy. After the
+sign-off of ``chn``, the own checks rebuilt no view, where the release run of
+1.0 had rebuilt eight.

@@ -40,3 +40,4 @@ eco_patch,10,routed ECO of release 1.1,51254,8851,7883.6,25.1,0,9.9,0,0,eco_1_1
 signoff_eco,10,whole sign-off of chn-eco (--record),51254,8851,7883.6,30.9,0,9.4,0,0,eco_1_1
 eco_faults,10,faults of chn-eco (--only faults),,,,,,,,,eco_1_1
 eco_drc,10,DRC draws of chn-eco (--only drc),,,,,,,,0,eco_1_1
+release_1_1,10,whole sign-off of chn-eco (--release),51254,8851,7883.6,30.9,0,9.4,0,0,eco_1_1

@@ -27,12 +27,17 @@ cells of the change are mapped in `runs/eco_1_1.rst`.
 
 ## Targets and results
 
-The figures below come from the sign-off run `signoff_eco` of the patched
-block (`runs/eco_1_1.rst`), which wrote the record of `chn-eco` in
-`runs/signoff.csv`, with the project's own checks and the clock report on the
-same database. The RTL is the frozen one of commit `c28309d` with the patch
-`eco/rtl.patch`. Figures that touch the register files rest on their
-typical-only Liberty view and are estimates.
+The figures below come from the release run `release_1_1`
+(`runs/eco_1_1.rst`, section 10): `make signoff` from a clean checkout of
+commit `865edae`, with an empty home folder and an empty build folder, which
+rebuilt release 1.0 to GDS, signed it off, applied the change and signed off
+the patched block, with the project's own checks and the clock report on
+both databases, followed by `signoff run signoff/chn_eco.toml --release` on
+that build. They equal those of the earlier run `signoff_eco` on the same
+files, which wrote the record of `chn-eco` in `runs/signoff.csv`. The RTL is
+the frozen one of commit `c28309d` with the patch `eco/rtl.patch`. Figures
+that touch the register files rest on their typical-only Liberty view and
+are estimates.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -70,7 +75,7 @@ Total power in the workload is 63.8 mW, of which the six register files take
 | Version | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | `d1f8540` | `release_1_0` | SIGNOFF PASS with `--release` (28 checks passed), nine own checks and the clock report passed |
-| 1.1 | recorded after its release run | `release_1_1` | recorded after its release run |
+| 1.1 | `865edae` | `release_1_1` | SIGNOFF PASS with `--release` (30 checks passed), release 1.0 rebuilt and passed in the same run, ten own checks and the clock report passed on both databases |
 
 Release 1.0 is rebuilt by every `make signoff` before the change is applied:
 `rtl/`, `tb/`, `design.json` and the layout scripts are those of release 1.0,
@@ -80,21 +85,29 @@ a checkout of commit `d1f8540` gives it with the documents of that release.
 
 ## Status
 
-Release 1.1 is signed off at the figures above. The whole sign-off of the
-patched block under `signoff/chn_eco.toml` (name `chn-eco`), with the locked
-limits of `chn`, its frozen table and its own goals, ended in SIGNOFF PASS
-(29 checks passed, goals 6 of 6; the faults check, added after that run,
-passed on its own, 3 of 3), and all ten of the project's own checks
+Release 1.1 is signed off at the figures above. In the release run the
+whole sign-off of the patched block under `signoff/chn_eco.toml` (name
+`chn-eco`), with the locked limits of `chn`, its frozen table and its own
+goals, ended in SIGNOFF PASS (30 checks passed, goals 6 of 6, faults 3 of 3,
+the record check 17 of 17), both from `make signoff` and with `--release`,
+and all ten of the project's own checks
 passed on the same database (Vt mix, utilization, pin pairing, port
 registers, memory power, Liberty arcs, row seams, SDC views, scan shift and
 the four-state reset simulation), as did the clock report at SS, TT and FF.
 The frozen table holds ports, pins, pin order, outline, clock tree and
 placement to the routed database of release 1.0, with the 81 removed gates
-listed by name. The LEF abstract is that of release 1.0, byte for byte.
+listed by name. The LEF abstract is that of release 1.0, byte for byte. In
+the same run release 1.0 was rebuilt from the unchanged RTL and scripts and
+passed its own sign-off (28 checks), its ten own checks and the clock
+report. The lock check had no locked folder beside the clean checkout to
+compare with, and passed in the working copy.
 
 Closed: every check of the sign-off command in both modes, for `chn` and for
 `chn-eco`, the ten own checks and the clock report on both databases. Open:
-nothing fails, and `signoff/pending` lists no item. The locked limits give
+no check fails. `signoff/pending` lists one item of the project's own, the
+DRC windows of the change: 23 draws judged 107 of the 116 windows that the
+patch changed (162 of 176 in all), each without a marker beyond the rules
+that stock blocks break, and nine sparse windows remain. The locked limits give
 the planned size as 104,000 cells, which their comment calls a ceiling for
 synthesis settings, twice the requirements' plan of about 52,000. The size
 check allows 1.5 times that setting, so it does not hold the block near its
@@ -138,9 +151,9 @@ and the back-end units take the engine reset on ports still named
 ## What went unchecked
 
 - DRC was judged on 36 of the die's 176 windows in each sign-off run. For
-  the change, further draws are recorded in `runs/eco_1_1.rst` with the
-  windows they covered, and 34,519 markers in 14 rules that stock blocks
-  break too were not judged.
+  the change, 22 further draws brought it to 162 windows, among them 107 of
+  the 116 that the patch changed (`runs/eco_1_1.rst`, section 7), and
+  34,519 markers in 14 rules that stock blocks break too were not judged.
 - LVS traced the GDS's metal and vias to the cells' pins, since the kit has
   no LVS deck, and extracted no device. The register files have no layout in
   the kit, so they are empty cells in the GDS, taken as their LEF pins.
