@@ -168,8 +168,8 @@ PATCH_CELL_LEFS := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_
 $(BUILD)/signoff/$(TOP)-eco-drc%/report.json: $(call stamps,$(PATCH_FINAL_DIR)/$(TOP).def flow/gds.py) | $(PATCH_FINAL_DIR)/$(TOP).gds
 	signoff run signoff/$(TOP)_eco.toml --only drc --seed $* -j $(THREADS) --out $(@D)
 
-$(PATCH_DIR)/drc_windows.rpt: $(PATCH_DRC_RUNS) $(call stamps,scripts/drc_windows.py $(FINAL_DIR)/$(TOP).def)
-	$(PYTHON_EXE) scripts/drc_windows.py --before $(FINAL_DIR)/$(TOP).def --after $(PATCH_FINAL_DIR)/$(TOP).def \
+$(PATCH_DIR)/drc_windows.rpt: $(PATCH_DRC_RUNS) $(call stamps,flow/patch_windows.py flow/patch_files.py $(FINAL_DIR)/$(TOP).def)
+	$(PYTHON_EXE) flow/patch_windows.py --before $(FINAL_DIR)/$(TOP).def --after $(PATCH_FINAL_DIR)/$(TOP).def \
 	  $(addprefix --lef ,$(PATCH_CELL_LEFS)) \
 	  $(if $(wildcard $(BUILD)/signoff/$(TOP)-eco/drc),--run 0=$(BUILD)/signoff/$(TOP)-eco) \
 	  $(foreach seed,$(PATCH_DRC_SEEDS),--run $(seed)=$(BUILD)/signoff/$(TOP)-eco-drc$(seed)) \
@@ -188,7 +188,7 @@ $(PATCH_LAYOUT_DIR)/route.png: $(call stamps,flow/route_picture.tcl $(PATCH_FINA
 	  openroad -no_init -no_splash -exit -threads 4 flow/route_picture.tcl > $(PATCH_LAYOUT_DIR)/route_picture.log 2>&1 \
 	  || { tail -n 20 $(PATCH_LAYOUT_DIR)/route_picture.log; exit 1; }
 
-$(PATCH_LAYOUT_DIR)/patch_map.png: $(call stamps,flow/patch_map.py $(FINAL_DIR)/$(TOP).def $(PATCH_FINAL_DIR)/$(TOP).def)
+$(PATCH_LAYOUT_DIR)/patch_map.png: $(call stamps,flow/patch_map.py flow/patch_files.py $(FINAL_DIR)/$(TOP).def $(PATCH_FINAL_DIR)/$(TOP).def)
 	$(PYTHON_EXE) flow/patch_map.py --before $(FINAL_DIR)/$(TOP).def --after $(PATCH_FINAL_DIR)/$(TOP).def \
 	  $(addprefix --lef ,$(PATCH_CELL_LEFS)) --output $@
 

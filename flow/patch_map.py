@@ -4,12 +4,12 @@
 # ============================================================================
 
 import argparse
-import re
 import sys
-from pathlib import Path
 
 import klayout.db as db
 import klayout.lay as lay
+
+from patch_files import read_def, read_sizes
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--before", required=True, help="DEF of the released block")
@@ -19,42 +19,9 @@ parser.add_argument("--width", type=int, default=800)
 parser.add_argument("--output", required=True)
 arguments = parser.parse_args()
 
-
-def read_sizes(paths):
-    sizes = {}
-    for path in paths:
-        for match in re.finditer(r"MACRO\s+(\S+)(.*?)END\s+\1", Path(path).read_text(), re.S):
-            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
-            if size:
-                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
-    return sizes
-
-
-def read_cells(path):
-    units, die, cells = None, None, {}
-    inside = False
-    with open(path) as file:
-        for line in file:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                units = int(line.split()[3])
-            elif line.startswith("DIEAREA"):
-                die = [int(value) for value in re.findall(r"-?\d+", line)][:4]
-            elif line.startswith("COMPONENTS"):
-                inside = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif inside:
-                match = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)", line)
-                if match:
-                    cells[match.group(1)] = (match.group(2), int(match.group(3)), int(match.group(4)))
-    if units is None or die is None:
-        sys.exit(f"{path}: no units or die area")
-    return units, die, cells
-
-
 sizes = read_sizes(arguments.lef)
-units, die, before = read_cells(arguments.before)
-_, _, after = read_cells(arguments.after)
+units, die, before, _ = read_def(arguments.before)
+_, _, after, _ = read_def(arguments.after)
 added = [name for name in after.keys() - before.keys() if not after[name][0].startswith(("FILLER", "TAPCELL"))]
 removed = [name for name in before.keys() - after.keys() if not before[name][0].startswith(("FILLER", "TAPCELL"))]
 if not added:
@@ -70,7 +37,8 @@ top = layout.create_cell("map")
 layers = {name: layout.layer(number, 0) for number, name in enumerate(("die", "macro", "cell", "removed", "added"), 1)}
 
 
-def box(master, x, y, grow=0):
+def box(place, grow=0):
+    master, x, y, _ = place
     width, height = sizes[master]
     return db.Box(x - grow, y - grow, x + round(width * units) + grow, y + round(height * units) + grow)
 
@@ -80,19 +48,19 @@ left, bottom, right, upper = die
 for edge in (db.Box(left, bottom, right, bottom + line), db.Box(left, upper - line, right, upper),
              db.Box(left, bottom, left + line, upper), db.Box(right - line, bottom, right, upper)):
     top.shapes(layers["die"]).insert(edge)
-for master, x, y in after.values():
-    if master.startswith("fakeregfile"):
-        top.shapes(layers["macro"]).insert(box(master, x, y))
-    elif not master.startswith(("FILLER", "TAPCELL")):
-        top.shapes(layers["cell"]).insert(box(master, x, y))
+for place in after.values():
+    if place[0].startswith("fakeregfile"):
+        top.shapes(layers["macro"]).insert(box(place))
+    elif not place[0].startswith(("FILLER", "TAPCELL")):
+        top.shapes(layers["cell"]).insert(box(place))
 
 # New and removed cells are drawn a micron larger than they are, so that one
 # cell shows at the scale of the die.
 grow = units
 for name in removed:
-    top.shapes(layers["removed"]).insert(box(*before[name], grow))
+    top.shapes(layers["removed"]).insert(box(before[name], grow))
 for name in added:
-    top.shapes(layers["added"]).insert(box(*after[name], grow))
+    top.shapes(layers["added"]).insert(box(after[name], grow))
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")

@@ -205,7 +205,7 @@ by its seed, with a preference for windows that hold more wires. The patch
 changed cells, fill or wires in 116 windows, because the new cells sit far
 apart and the nets that gained a load run across the die. Further draws were
 run with ``--only drc`` and seeds of their own, each into its own folder
-(``make patch_drc``), and ``scripts/drc_windows.py`` lists the windows that
+(``make patch_drc``), and ``flow/patch_windows.py`` lists the windows that
 each judged, found from the shapes of its cut files, against the windows
 that the patch changed. Every draw passed with no marker beyond the rules
 that stock blocks break. The table below is its report.
@@ -265,7 +265,7 @@ middle memory column, one beside it, two at the east edge and one at the
 south-west corner), and two also hold new cells and fill (column 1 of line
 10 and column 7 of line 8). They
 stay open as ``eco_drc_windows`` in ``signoff/pending``, and
-``scripts/drc_windows.py`` fails until every changed window is judged.
+``flow/patch_windows.py`` fails until every changed window is judged.
 
 8 What Failed on the Way
 ========================
