@@ -141,9 +141,9 @@ check_design:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/check_design
 
 # The whole sign-off, then the project's own checks, which read its power
-# report, and the clock report at every corner, first of the released block
-# and then of the patched one. All run even when one fails.
-signoff: gds views patch_gds patch_views
+# report, and the clock report at every corner, of the released block, the
+# patched one and the 1.25 GHz grade in turn. All run even when one fails.
+signoff: gds views patch_gds patch_views grade_gds grade_views
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
@@ -151,6 +151,9 @@ signoff: gds views patch_gds patch_views
 	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory patch_own_checks || status=1; \
 	$(MAKE) --no-print-directory patch_clock_report || status=1; \
+	signoff run signoff/$(GRADE).toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory grade_own_checks || status=1; \
+	$(MAKE) --no-print-directory grade_clock_report || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
@@ -193,6 +196,7 @@ check_model:
 # -----------------------------------------------------------------------------
 
 -include flow/patch.mk
+-include flow/grade.mk
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -200,7 +204,7 @@ check_model:
 
 # Each check runs even when an earlier one fails, and the last line counts
 # them. The flow runs through detailed placement, with the chains stitched.
-CHECKS := check_design check_assertions check_model eq early check_floorplan check_design_patch
+CHECKS := check_design check_assertions check_model eq early check_floorplan check_design_patch check_design_grade
 
 check:
 	@passed=0; failed=0; \

@@ -84,7 +84,7 @@ set_output_delay {*}$ring -min 0   $ring_scan_out
 # that the timing views can carry it.
 set_input_delay 0 -clock clk      [get_ports rst_n]
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
-set_max_delay 889 -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $core_period -from [get_ports {rst_n ring_rst_n}]
 
 # Neither reset has a phase relation to its clock, so a hold check at the
 # synchronizer means nothing. The bound above stands in for it.
@@ -98,14 +98,14 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # two-flop synchronizers, and the shadow registers hold still while the core
 # copies them. One core period keeps every copied word settled well before
 # the synchronized request can load it.
-set_max_delay -ignore_clock_latency 889 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Hold between two unrelated clocks has no fixed edge to check against.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # The commit acknowledgement, the status request and the status snapshot go
 # the other way under the same handshakes, so they get the same bound.
-set_max_delay -ignore_clock_latency 889 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # Hold between two unrelated clocks has no fixed edge to check against.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

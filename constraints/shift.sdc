@@ -6,6 +6,12 @@
 # Clocks
 # -----------------------------------------------------------------------------
 
+# The functional core period in ps, which bounds resets and crossings in
+# chn.sdc. A speed grade sets its own before it reads this file.
+if {![info exists core_period]} {
+  set core_period 889
+}
+
 create_clock -name clk      -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 

@@ -49,18 +49,23 @@ foreach area [dict values $placed_area] {
 
 # The die grows in steps of whole sites and pairs of rows, with its width on
 # the M1, M3 and M5 pitches, until cells, taps and macros fill the target
-# share of the core less what placement repair will add.
+# share of the core less what placement repair will add. A configuration
+# that takes a released place in the row gives its outline instead.
 set tap_area [master_area [$db findMaster $tap_master]]
 set die_height [expr {$die_step_y * floor(sqrt(($cell_area + $macro_area) / $target_utilization / $aspect_ratio) / $die_step_y)}]
 
 while {1} {
-  set die_width   [expr {$die_step_x * round($aspect_ratio * $die_height / $die_step_x)}]
+  if {[llength $fixed_die] == 2} {
+    lassign $fixed_die die_width die_height
+  } else {
+    set die_width [expr {$die_step_x * round($aspect_ratio * $die_height / $die_step_x)}]
+  }
   set core_width  [expr {$die_width - 2 * $core_margin_x}]
   set core_height [expr {$die_height - 2 * $core_margin_y}]
   set rows        [expr {round($core_height / 0.27)}]
   set taps        [expr {$rows * (2 + ceil($core_width / $tap_distance))}]
   set utilization [expr {($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]
-  if {$utilization <= $target_utilization - $repair_allowance} {
+  if {[llength $fixed_die] == 2 || $utilization <= $target_utilization - $repair_allowance} {
     break
   }
   set die_height [expr {$die_height + $die_step_y}]
@@ -349,9 +354,13 @@ for {set index 0} {$index < $pin_count} {incr index} {
   place_pin -pin_name [[lindex $east_pins $index] getName] -layer $layer -location [list $die_width $y] -force_to_die_boundary
 }
 
-# North outputs sit over the back end.
+# North outputs sit over the back end, or where a configuration that takes a
+# released place in the row centres them.
 set north_pins  [ports_in_order $north_ports]
 set north_mid   [expr {([lindex $back_end 0] + [lindex $back_end 2]) / 2}]
+if {[llength $north_pin_centre] == 1} {
+  set north_mid $north_pin_centre
+}
 set pin_count   [llength $north_pins]
 for {set index 0} {$index < $pin_count} {incr index} {
   set x [nearest_track $north_pin_layer x [expr {$north_mid + ($index - ($pin_count - 1) / 2.0) * $north_pin_pitch}]]

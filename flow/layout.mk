@@ -8,8 +8,9 @@ LAYOUT_DIR      ?= build/layout
 NETLIST         ?= build/synth/chn.v
 SDC_FUNC        ?= constraints/func.sdc
 LAYOUT_COMMON   := flow/common.tcl flow/settings.tcl
+LAYOUT_CONFIG   ?= chn
 
-export PLATFORM_DIR LAYOUT_DIR NETLIST SDC_FUNC
+export PLATFORM_DIR LAYOUT_DIR NETLIST SDC_FUNC LAYOUT_CONFIG
 
 LAYOUT_STAGES   := floorplan pdn scan_swap place_global scan_stitch place_repair place_detail route_global
 

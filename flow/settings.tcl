@@ -32,6 +32,7 @@ set die_step_x          0.432
 set die_step_y          0.54
 set core_margin_x       1.296
 set core_margin_y       1.08
+set fixed_die           {}
 
 # Macro keep-outs, in um
 set macro_halo          1.0
@@ -62,6 +63,7 @@ set edge_pin_layers     {M4 M6}
 set edge_pin_pitch      0.192
 set north_pin_layer     M5
 set north_pin_pitch     0.480
+set north_pin_centre    {}
 set south_pin_layer     M5
 set south_pin_pitch     0.480
 set south_pin_offset    2.0
@@ -121,3 +123,26 @@ set repair_slew_margin  20
 set repair_cap_margin   20
 set repair_wire_length  180
 set repair_setup_margin 20
+
+# ----------------------------------------------------------------------------
+# Configurations
+# ----------------------------------------------------------------------------
+
+# The 1.25 GHz grade takes the place of the 1.125 GHz block in the row, so it
+# keeps that outline and straps, and centres the north pins where that
+# block's back end put them. Its macros and regions follow its own netlist.
+# At 800 ps the FFT delay memory drew its supply through the memory grid's
+# M5 stripes with 1.95% of drop, so the grade doubles them over every memory.
+set layout_config [expr {[info exists ::env(LAYOUT_CONFIG)] ? $::env(LAYOUT_CONFIG) : "chn"}]
+
+switch $layout_config {
+  chn {}
+  chn_1250 {
+    set fixed_die        {159.408 106.380}
+    set north_pin_centre 112.880
+    set memory_m5_pitch  0.54
+  }
+  default {
+    error "no layout settings for configuration $layout_config"
+  }
+}

@@ -46,9 +46,14 @@ $(VIEW_DIR)/chn.lef $(VIEW_DIR)/chn.v &: $(call stamps,flow/views_abstract.tcl $
 $(VIEW_CORNERS:%=$(VIEW_DIR)/chn_%.spef): $(VIEW_DIR)/chn_%.spef: $(call stamps,flow/views_spef.tcl $(VIEW_COMMON)) $(VIEW_SOURCE)
 	$(call run_view,flow/views_spef.tcl,spef_$*,VIEW_CORNER=$*)
 
+# A speed grade reads each mode's constraints through a file of its own,
+# named with its suffix.
+VIEW_SDC_SUFFIX ?=
+
 $(VIEW_MODES:%=$(VIEW_DIR)/chn_%.sdc): $(VIEW_DIR)/chn_%.sdc: $(call stamps,flow/views_sdc.tcl $(VIEW_COMMON)) \
-    $(BUILD)/stamps/constraints/%.sdc.sha $(call stamps,constraints/chn.sdc) $(VIEW_SOURCE) $(VIEW_DIR)/chn_ss.spef
-	$(call run_view,flow/views_sdc.tcl,sdc_$*,VIEW_MODE=$* VIEW_SDC=constraints/$*.sdc)
+    $(BUILD)/stamps/constraints/%.sdc.sha $(BUILD)/stamps/constraints/%$(VIEW_SDC_SUFFIX).sdc.sha \
+    $(call stamps,constraints/chn.sdc) $(VIEW_SOURCE) $(VIEW_DIR)/chn_ss.spef
+	$(call run_view,flow/views_sdc.tcl,sdc_$*,VIEW_MODE=$* VIEW_SDC=constraints/$*$(VIEW_SDC_SUFFIX).sdc)
 
 # The timing models are written from the functional constraints without
 # their driving cells, which the chip's own drivers replace.
