@@ -108,3 +108,34 @@ grade_clock_report: grade_final
 check_design_grade: $(GRADE_DESIGN)
 	signoff run signoff/$(GRADE).toml --only lock,design,bench -j $(THREADS) \
 	  --out $(BUILD)/signoff/check_design_grade
+
+# ----------------------------------------------------------------------------
+# DRC on further windows
+# ----------------------------------------------------------------------------
+
+# Each further seed draws another 36 of the die's 176 windows. The report
+# counts the grade's windows against the routed block of release 1.1, so
+# every window with a cell or wire of the grade's own counts as changed.
+GRADE_DRC_SEEDS ?=
+GRADE_DRC_RUNS  := $(GRADE_DRC_SEEDS:%=$(BUILD)/signoff/$(GRADE)-drc%/report.json)
+
+.PHONY: grade_drc
+
+# Outside the grade's own make, its files come from that make.
+ifneq ($(FINAL_DIR),$(GRADE_FINAL_DIR))
+$(GRADE_FINAL_DIR)/$(TOP).def $(GRADE_FINAL_DIR)/$(TOP).gds:
+	@$(call grade_make,$@)
+endif
+
+$(BUILD)/signoff/$(GRADE)-drc%/report.json: $(call stamps,$(GRADE_FINAL_DIR)/$(TOP).def flow/gds.py) | $(GRADE_FINAL_DIR)/$(TOP).gds
+	signoff run signoff/$(GRADE).toml --only drc --seed $* -j $(THREADS) --out $(@D)
+
+$(GRADE_DIR)/drc_windows.rpt: $(GRADE_DRC_RUNS) $(call stamps,flow/patch_windows.py flow/patch_files.py $(PATCH_FINAL_DIR)/$(TOP).def)
+	$(PYTHON_EXE) flow/patch_windows.py --before $(PATCH_FINAL_DIR)/$(TOP).def --after $(GRADE_FINAL_DIR)/$(TOP).def \
+	  $(addprefix --lef ,$(PATCH_CELL_LEFS)) \
+	  $(if $(wildcard $(BUILD)/signoff/$(GRADE)/drc),--run 0=$(BUILD)/signoff/$(GRADE)) \
+	  $(foreach seed,$(GRADE_DRC_SEEDS),--run $(seed)=$(BUILD)/signoff/$(GRADE)-drc$(seed)) \
+	  --output $@
+
+grade_drc: grade_gds
+	@$(MAKE) --no-print-directory $(GRADE_DIR)/drc_windows.rpt
