@@ -466,6 +466,11 @@ in the block specification, section 11.
 9 Sign-off State
 ================
 
+Release 1.2, the 1.25 GHz grade of section 10, is signed off at 800 ps under
+its own configuration, in run ``signoff_grade``, with setup +27.5 ps at SS
+and hold +9.6 ps at FF, and its ten own checks passed. The rest of this
+section is about release 1.1.
+
 Release 1.1 is signed off. Under its own configuration, with the frozen
 table of the change, the sign-off command passed every check in both modes
 on the patched routed block of runs ``signoff_eco`` and ``release_1_1``, the
@@ -494,3 +499,49 @@ Liberty      Arc values that follow the block's timing, by up to 1.7 ps at SS
              on the ``ring_clk`` tree and the ring outputs, whose clock
              latency moved with the redrawn wires' coupling
 ===========  ===================================================================
+
+10 The 1.25 GHz Grade
+=====================
+
+Release 1.2 is a speed grade of release 1.1 that runs ``clk`` at 800 ps
+(1.25 GHz), with release 1.1's function, ports, pins, pin order, outline,
+layers and supply straps (block specification, section 12.5). It takes the
+same place in the row, and its LEF abstract is release 1.1's byte for byte,
+so the floorplan, pin access and supply grid of sections 1.3, 6 and 7 hold
+unchanged. Its cells, clock tree and wires are its own, so it is placed and
+timed from its own views, in ``build/grade/views`` (``make grade_gds
+grade_views``), named as in section 8. A row takes four instances of one
+grade.
+
+The table below lists what differs for the chip, from the grade's sign-off
+run ``signoff_grade`` and its clock report at each corner.
+
+=====================================  ==================  ==================
+Figure                                 Release 1.1         Grade
+=====================================  ==================  ==================
+``clk`` period in ``func``             889 ps              800 ps
+Seam path inside budget, each side     578 ps              489 ps
+North outputs inside budget            444 ps              355 ps
+``clk`` minimum period in the SS view  863.9 ps            778.7 ps
+``clk`` mean latency, SS / TT / FF     223.7 / 172.8 /     227.4 / 176.7 /
+                                       145.4 ps            149.5 ps
+``clk`` late maximum, SS               255.5 ps            254.9 ps
+``ring_clk`` mean latency, SS          173.8 ps            175.8 ps
+Hold buffers behind the west inputs    422                 451
+Power in the workload (TT)             63.8 mW             71.6 mW
+Static drop, VDD and VSS               1.63%, 1.36%        1.70%, 1.18%
+Chip's share of the 2% on VDD          0.37% (2.6 mV)      0.30% (2.1 mV)
+=====================================  ==================  ==================
+
+The port budgets keep their picoseconds, so the north outputs leave the
+chip's wiring and receiving register the same 445 ps as before, and the seam
+path between neighbours has 800 ps for the two sides together. The row check
+of section 1.4 ran on four grade instances at 800 ps, with +479.9 ps of
+setup slack at SS and +60.6 ps of hold slack at FF on the worst seam path.
+
+The grade draws more power, 6.7 mW in each register file, and its drop is
+measured as in section 6, from the M9 straps at 0.7 V. Under the same
+straps the grade's memory grid has M5 stripes at twice the released density,
+which brought the drop at the FFT delay memory to 1.70%. The chip's grid may
+then drop at most 0.30% on ``VDD``. Power and drop rest on the register
+files' typical-only view and are estimates.

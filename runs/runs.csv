@@ -41,3 +41,7 @@ signoff_eco,10,whole sign-off of chn-eco (--record),51254,8851,7883.6,30.9,0,9.4
 eco_faults,10,faults of chn-eco (--only faults),,,,,,,,,eco_1_1
 eco_drc,10,DRC draws of chn-eco (--only drc),,,,,,,,0,eco_1_1
 release_1_1,10,whole sign-off of chn-eco (--release),51254,8851,7883.6,30.9,0,9.4,0,0,eco_1_1
+grade_released_netlist,10,release 1.1 netlist at 800 ps to tree repair,52169,8851,7964.1,19.7,0,8.0,,,grade_1250
+grade_route,10,routed grade with the ECO stage (flow timing),53072,8851,8030.3,21.3,0,10.1,0,0,grade_1250
+grade_first_signoff,10,whole sign-off of chn_1250 with moved north pins (FAIL frozen),53219,8851,8055.7,23.1,0,8.9,0,0,grade_1250
+signoff_grade,10,whole sign-off of chn_1250 (--record),53072,8851,8030.3,27.5,0,9.6,0,0,grade_1250

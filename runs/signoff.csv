@@ -29,3 +29,18 @@ chn-eco,setup_slack_ns,0.03085
 chn-eco,synth_cells,44822
 chn-eco,timed_endpoints,36914
 chn-eco,wire_length_um,322033
+chn_1250,bench_cycles,98278
+chn_1250,bench_input_msps,625
+chn_1250,cell_area_um2,8030.33
+chn_1250,core_area_um2,16343.4
+chn_1250,die_area_um2,16957.8
+chn_1250,excepted_endpoints,1596
+chn_1250,exceptions,8
+chn_1250,hold_slack_ns,0.009619
+chn_1250,max_delays_ns,0.8
+chn_1250,period_ns,0.8
+chn_1250,power_mw,71.6019
+chn_1250,setup_slack_ns,0.027519
+chn_1250,synth_cells,46162
+chn_1250,timed_endpoints,36914
+chn_1250,wire_length_um,321350

@@ -11,11 +11,14 @@ resampler, and each channel has its own Gardner timing loop and AGC. The core
 runs at 889 ps (1.125 GHz), and configuration comes over a register ring at
 10 ns.
 
-This is release 1.1. It differs from release 1.0 in one behaviour: a commit
-that changes a slot's step restarts the slot, as a new enable or bin does
-(block specification, section 13). The change was made as an ECO on the
-routed block of release 1.0, whose RTL, bench and layout scripts stay as
-they were.
+This is release 1.2, a 1.25 GHz speed grade of release 1.1. The grade runs
+the core at 800 ps with release 1.1's function, outline, pins, pin order,
+layers and supply pins, so it takes the same place in the row. Release 1.1
+stays as it is, at 889 ps, and is rebuilt and signed off beside the grade.
+Release 1.1 differs from release 1.0 in one behaviour: a commit that changes
+a slot's step restarts the slot, as a new enable or bin does (block
+specification, section 13), made as an ECO on the routed block of release
+1.0, whose RTL, bench and layout scripts stay as they were.
 
 ![Routed layout](doc/layout.png)
 
@@ -23,51 +26,53 @@ The picture shows the routed block of release 1.1, 159.4 x 106.4 um: the five
 history register files in two facing columns around the MAC channel on the
 west side, the FFT delay line in the south-east and the back end under the
 north pins (written by `flow/route_picture.tcl`, `make patch_picture`). The
-cells of the change are mapped in `runs/eco_1_1.rst`.
+cells of the change are mapped in `runs/eco_1_1.rst`, and the grade's layout,
+placed and routed anew in the same outline, is pictured in
+`runs/grade_1250.rst`.
 
 ## Targets and results
 
-The figures below come from the release run `release_1_1`
-(`runs/eco_1_1.rst`, section 10): `make signoff` from a clean checkout of
-commit `865edae`, with an empty home folder and an empty build folder, which
-rebuilt release 1.0 to GDS, signed it off, applied the change and signed off
-the patched block, with the project's own checks and the clock report on
-both databases, followed by `signoff run signoff/chn_eco.toml --release` on
-that build. They equal those of the earlier run `signoff_eco` on the same
-files, which wrote the record of `chn-eco` in `runs/signoff.csv`. The RTL is
-the frozen one of commit `c28309d` with the patch `eco/rtl.patch`. Figures
-that touch the register files rest on their typical-only Liberty view and
-are estimates.
+The grade's figures below come from its whole sign-off, run
+`signoff_grade`, which wrote the record of `chn_1250` in `runs/signoff.csv`,
+and from its own checks and clock report on the same database
+(`runs/grade_1250.rst`). Release 1.1's come from its release run
+`release_1_1` (`runs/eco_1_1.rst`, section 10), and make rebuilds its block
+to the same DEF. The RTL is the frozen one of commit `c28309d` with the patch
+`eco/rtl.patch` in both. Figures that touch the register files rest on their
+typical-only Liberty view and are estimates.
 
-| Target | Limit | Result | Source |
-|---|---|---|---|
-| Setup at SS, 5% OCV, 27 ps uncertainty | >= 0 | +30.9 ps | sign-off slack |
-| Hold at FF | >= 0 | +9.4 ps | sign-off slack |
-| Die area at RTL freeze | <= 16,958 um2 | 16,958 um2 | sign-off goal |
-| Sustained input rate | >= 562 MS/s | 562.4 MS/s | bench, workload run |
-| Clock insertion at SS | <= 350 ps | 255.5 ps (clk), 208.3 ps (ring_clk) | clock report |
-| Clock skew | <= 80 ps | 21.8 and 25.0 ps at SS, 19.3 and 19.6 ps at TT, 17.9 and 16.9 ps at FF (clk, ring_clk) | clock report |
-| West against east port registers | <= 40 ps | 6.8 ps at SS, 7.3 ps at TT, 8.0 ps at FF | clock report |
-| Port registers against the mean | <= 20 ps | 6.7 ps worst (north, FF) | clock report |
-| SLVT share | <= 32% | 13.2% of 51,254 cells | own check `vt_mix` |
-| Utilization at RTL freeze | 54% | 54.3% placed (release 1.0), 56.5% routed | own check `utilization`, sign-off placement |
-| Static IR drop per rail | <= 2% | 1.63% (VDD), 1.36% (VSS), estimates | sign-off ir |
-| Signal layers | M1 to M6 | no signal on M7 or above | sign-off routing |
-| Output pins with a gate before them | none | none of 144 | own check `port_registers` |
-| East pins on the west partner's track | all | 117 of 117 | own check `pin_pairing` |
-| Memory power taken for IR | >= 2 mW each | 6.05 mW lowest (estimate) | own check `memory_power` |
-| Liberty views against the routed block | within 10 ps | 0 of 6,816 figures over, worst 0.54 ps | own check `liberty_arcs` |
-| Seam paths of four abutted instances | >= 0 | setup +567.5 ps at SS, hold +56.0 ps at FF | own check `row_seams` |
-| Endpoints a chip's timing session leaves untimed | clock-gate test pins only | 0 in `func`, 27 test pins in `shift` | own check `sdc_views` |
-| Cells added by the change | <= 359, the synthesized cones | 359 | sign-off goal on `frozen` |
-| Cells moved or resized by the change | 0 | 0 (81 dead gates removed, listed) | sign-off goal on `frozen` |
-| Nets with changed wires | <= 1,000 | 912 | sign-off goal on `frozen` |
-| Cells (planned about 52,000) | | 44,822 synthesized, 51,254 routed | sign-off size, placement |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off mutants |
-| Coverage | 90% | 98.3% lines, 95.9% branches | sign-off coverage |
+| Target | Limit | Release 1.1 | Grade (release 1.2) | Source |
+|---|---|---|---|---|
+| Core clock | 889 ps, 800 ps in the grade | 889 ps | 800 ps | locked limits |
+| Setup at SS, 5% OCV, 27 ps uncertainty | >= 0 | +30.9 ps | +27.5 ps | sign-off slack |
+| Hold at FF | >= 0 | +9.4 ps | +9.6 ps | sign-off slack |
+| Die area | <= 16,958 um2 | 16,958 um2 | 16,958 um2 | sign-off goal |
+| Ports, pins, pin order, outline of release 1.1 | unchanged | | 0 changes each | sign-off `frozen` |
+| Sustained input rate | >= 562 MS/s, >= 624 MS/s in the grade | 562.4 MS/s | 625 MS/s | bench, workload run |
+| Clock insertion at SS | <= 350 ps | 255.5 ps (clk), 208.3 ps (ring_clk) | 254.9 ps (clk), 208.1 ps (ring_clk) | clock report |
+| Clock skew, clk and ring_clk | <= 80 ps | 21.8 and 25.0 ps at SS, 19.3 and 19.6 ps at TT, 17.9 and 16.9 ps at FF | 17.8 and 24.0 ps at SS, 17.5 and 19.6 ps at TT, 17.8 and 17.1 ps at FF | clock report |
+| West against east port registers | <= 40 ps | 6.8 ps at SS, 7.3 ps at TT, 8.0 ps at FF | 6.0 ps at SS, 5.6 ps at TT, 5.4 ps at FF | clock report |
+| Port registers against the mean | <= 20 ps | 6.7 ps worst (north, FF) | 4.2 ps worst (east, SS) | clock report |
+| SLVT share | <= 32% | 13.2% of 51,254 cells | 21.0% of 53,072 cells | own check `vt_mix` |
+| Utilization at RTL freeze | 54% | 54.3% placed (release 1.0), 56.5% routed | 55.5% placed, 57.4% routed | own check `utilization`, sign-off placement |
+| Static IR drop per rail | <= 2% | 1.63% (VDD), 1.36% (VSS), estimates | 1.70% (VDD), 1.18% (VSS), estimates | sign-off ir |
+| Signal layers | M1 to M6 | no signal on M7 or above | no signal on M7 or above | sign-off routing |
+| Output pins with a gate before them | none | none of 144 | none of 144 | own check `port_registers` |
+| East pins on the west partner's track | all | 117 of 117 | 117 of 117 | own check `pin_pairing` |
+| Memory power taken for IR | >= 2 mW each | 6.05 mW lowest (estimate) | 6.71 mW lowest (estimate) | own check `memory_power` |
+| Liberty views against the routed block | within 10 ps | 0 of 6,816 figures over, worst 0.54 ps | 0 of 6,816 figures over, worst 0.56 ps | own check `liberty_arcs` |
+| Seam paths of four abutted instances | >= 0 | setup +567.5 ps at SS, hold +56.0 ps at FF | setup +479.9 ps at SS, hold +60.6 ps at FF, at 800 ps | own check `row_seams` |
+| Endpoints a chip's timing session leaves untimed | clock-gate test pins only | 0 in `func`, 27 test pins in `shift` | 0 in `func`, 27 test pins in `shift` | own check `sdc_views` |
+| Cells added by the change of release 1.1 | <= 359, the synthesized cones | 359 | | sign-off goal on `frozen` |
+| Cells moved or resized by that change | 0 | 0 (81 dead gates removed, listed) | | sign-off goal on `frozen` |
+| Nets with changed wires by that change | <= 1,000 | 912 | | sign-off goal on `frozen` |
+| Cells (planned about 52,000) | | 44,822 synthesized, 51,254 routed | 46,162 synthesized, 53,072 routed | sign-off size, placement |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | sign-off mutants |
+| Coverage | 90% | 98.3% lines, 95.9% branches | 98.3% lines, 95.9% branches | sign-off coverage |
 
-Total power in the workload is 63.8 mW, of which the six register files take
-36.7 mW (estimate). The die is 159.408 x 106.380 um (16,958 um2) and the core
+Total power in the workload is 63.8 mW in release 1.1, of which the six
+register files take 36.7 mW, and 71.6 mW in the grade, of which they take
+40.7 mW (estimates). The die is 159.408 x 106.380 um (16,958 um2) and the core
 156.816 x 104.220 um (16,343 um2).
 
 ## Releases
@@ -76,43 +81,61 @@ Total power in the workload is 63.8 mW, of which the six register files take
 |---|---|---|---|
 | 1.0 | `d1f8540` | `release_1_0` | SIGNOFF PASS with `--release` (28 checks passed), nine own checks and the clock report passed |
 | 1.1 | `865edae` | `release_1_1` | SIGNOFF PASS with `--release` (30 checks passed), release 1.0 rebuilt and passed in the same run, ten own checks and the clock report passed on both databases |
+| 1.2 | this candidate | `signoff_grade` | SIGNOFF PASS (29 checks passed, frozen 4 of 4, goals 2 of 2), ten own checks and the clock report passed; the release run is to follow |
 
-Release 1.0 is rebuilt by every `make signoff` before the change is applied:
-`rtl/`, `tb/`, `design.json` and the layout scripts are those of release 1.0,
-`build/final` and `build/views` hold its layout and views, and `signoff run
-signoff/chn.toml` signs it off. `make gds views` builds release 1.0 alone, and
-a checkout of commit `d1f8540` gives it with the documents of that release.
+Every `make signoff` builds all three in turn, each in its own folder.
+
+| Release | Build | Folder | Sign-off |
+|---|---|---|---|
+| 1.0 | `make gds views` | `build/final`, `build/views` | `signoff run signoff/chn.toml` |
+| 1.1 | `make patch_gds patch_views` | `build/eco/final`, `build/eco/views` | `signoff run signoff/chn_eco.toml` |
+| 1.2, the grade | `make grade_gds grade_views` | `build/grade/final`, `build/grade/views` | `signoff run signoff/chn_1250.toml` |
+
+`rtl/`, `tb/`, `design.json` and the layout scripts of release 1.0 build
+release 1.0 to the same DEF as before. Release 1.1 is that block with the
+patches in `eco/`, and the grade is release 1.1's copy synthesized and laid
+out anew at 800 ps, with the settings of its configuration
+(`flow/settings.tcl`, section Configurations, and `flow/grade.mk`). A
+checkout of commit `d1f8540` or `865edae` gives release 1.0 or 1.1 with the
+documents of that release.
 
 ## Status
 
-Release 1.1 is signed off at the figures above. In the release run the
-whole sign-off of the patched block under `signoff/chn_eco.toml` (name
-`chn-eco`), with the locked limits of `chn`, its frozen table and its own
-goals, ended in SIGNOFF PASS (30 checks passed, goals 6 of 6, faults 3 of 3,
-the record check 17 of 17), both from `make signoff` and with `--release`,
-and all ten of the project's own checks
-passed on the same database (Vt mix, utilization, pin pairing, port
-registers, memory power, Liberty arcs, row seams, SDC views, scan shift and
-the four-state reset simulation), as did the clock report at SS, TT and FF.
-The frozen table holds ports, pins, pin order, outline, clock tree and
-placement to the routed database of release 1.0, with the 81 removed gates
-listed by name. The LEF abstract is that of release 1.0, byte for byte. In
-the same run release 1.0 was rebuilt from the unchanged RTL and scripts and
-passed its own sign-off (28 checks), its ten own checks and the clock
-report. The lock check had no locked folder beside the clean checkout to
-compare with, and passed in the working copy.
+The grade and release 1.1 are signed off at the figures above. In run
+`signoff_grade` the whole sign-off of the grade under
+`signoff/chn_1250.toml`, with the locked limits of `chn_1250` and a frozen
+table that holds ports, pins, pin order and outline to the routed block of
+release 1.1, ended in SIGNOFF PASS (29 checks passed, frozen 4 of 4, goals 2
+of 2), and all ten of the project's own checks passed on the grade's
+database (Vt mix, utilization, pin pairing, port registers, memory power,
+Liberty arcs, row seams at 800 ps, SDC views, scan shift and the four-state
+reset simulation), as did the clock report at SS, TT and FF. The grade's LEF
+abstract is release 1.1's, byte for byte. With the grade's constraints and
+settings in, make rebuilt release 1.0 and release 1.1 to the same DEFs as
+their release run `release_1_1`, byte for byte.
 
-Closed: every check of the sign-off command in both modes, for `chn` and for
-`chn-eco`, the ten own checks and the clock report on both databases. Open:
-no check fails. `signoff/pending` lists one item of the project's own, the
-DRC windows of the change: 23 draws judged 107 of the 116 windows that the
-patch changed (162 of 176 in all), each without a marker beyond the rules
-that stock blocks break, and nine sparse windows remain. The locked limits give
+The grade closed with release 1.1's RTL and bench and the released stage
+scripts, at +27.5 ps of setup slack at SS. Synthesis at 800 ps and the
+layout's repair, which moved the critical arithmetic cones to SLVT (21.0% of
+cells against 13.2%), did it.
+The 200 worst paths at the start were all logic depth in the FFT, Farrow,
+MAC, loop and AGC arithmetic, with no port, register-file or clock-gate
+path within 75 ps of them. Its settings keep the released outline and north
+pin centre, which the floorplan stage would otherwise have derived from the
+larger netlist, and double the memory grid's M5 stripes, which took the
+drop at the FFT delay memory from 1.95% to 1.70%
+(`runs/grade_1250.rst`).
+
+Closed: every check of the sign-off command in both modes, for `chn`,
+`chn-eco` and `chn_1250`, the ten own checks and the clock report on all
+three databases. Open: no check fails. `signoff/pending` lists two items of
+the project's own, the DRC windows of the release 1.1 change and of the
+grade that no draw has judged yet (PENDING_DRC). The locked limits give
 the planned size as 104,000 cells, which their comment calls a ceiling for
 synthesis settings, twice the requirements' plan of about 52,000. The size
 check allows 1.5 times that setting, so it does not hold the block near its
-plan; the block has 44,822 logic cells synthesized and 51,254 routed, within
-1.5 x 52,000 either way.
+plan; the blocks have 44,822 and 46,162 logic cells synthesized and 51,254
+and 53,072 routed, within 1.5 x 52,000 either way.
 
 The change: `eco/rtl.patch` adds the step to the restart comparison of the
 eight restart-mask registers. Synthesis of the patched copy changed their
@@ -150,16 +173,21 @@ and the back-end units take the engine reset on ports still named
 
 ## What went unchecked
 
-- DRC was judged on 36 of the die's 176 windows in each sign-off run. For
-  the change, 22 further draws brought it to 162 windows, among them 107 of
-  the 116 that the patch changed (`runs/eco_1_1.rst`, section 7), and
-  34,519 markers in 14 rules that stock blocks break too were not judged.
+- DRC was judged on 36 of the die's 176 windows in each sign-off run.
+  Further draws of release 1.1's change and of the grade, and the windows
+  they left, are in `runs/eco_1_1.rst` (section 7), `runs/grade_1250.rst`
+  (section 7) and `signoff/pending`. Some 34,000 markers a run, in 13 or 14
+  rules that stock blocks break too, were not judged.
 - LVS traced the GDS's metal and vias to the cells' pins, since the kit has
   no LVS deck, and extracted no device. The register files have no layout in
   the kit, so they are empty cells in the GDS, taken as their LEF pins.
 - The register files have a typical-only Liberty view, so the timing of
-  paths through them, the power (36.7 of 63.8 mW), the IR drop, the memory
-  power check and the Liberty arcs through them are estimates.
+  paths through them, the power (36.7 of 63.8 mW in release 1.1, 40.7 of
+  71.6 mW in the grade), the IR drop, the memory power check and the
+  Liberty arcs through them are estimates.
+- The grade's drop was compared over memory grids with an estimate of the
+  grid and memories alone, and signed off only on the grid it took. Release
+  1.1's netlist was laid out at 800 ps up to the tree's repair, not routed.
 - Power comes from a zero-delay run of the workload, without glitches. One
   set of RC rules serves the slow and the fast corner.
 - Equivalence was proved with `scan_en` at 0, without the scan outputs,
@@ -186,14 +214,17 @@ bench, coverage and mutant checks, every bench run again in the simulator with
 the RTL assertions in force, the model's rebuild of the coefficient package
 and the test cases, the flow through detailed placement with the scan chains
 stitched, the equivalence proof of that netlist against the RTL, the early
-sign-off on the placed layout, the floorplan check, and the design, bench,
-coverage and mutant checks of the patched copy. `make signoff` rebuilds
-everything from a clean checkout to GDS and the hand-off views of release 1.0,
-applies the change and builds the views of release 1.1, then runs for each
-release the whole sign-off, the project's own checks and the clock report at
-SS, TT and FF (`make own_checks`, `make clock_report`, `make
-patch_own_checks`, `make patch_clock_report`). `make patch_drc` draws further
-DRC windows of the patched block. The views, their files and their targets
+sign-off on the placed layout, the floorplan check, the design, bench,
+coverage and mutant checks of the patched copy, and the lock, design and
+bench checks of the grade at 800 ps. `make signoff` rebuilds everything from
+a clean checkout to GDS and the hand-off views of release 1.0, applies the
+change and builds the views of release 1.1, builds the grade and its views,
+then runs for each release the whole sign-off, the project's own checks and
+the clock report at SS, TT and FF (`make own_checks`, `make clock_report`,
+`make patch_own_checks`, `make patch_clock_report`, `make grade_own_checks`,
+`make grade_clock_report`). `make patch_drc` and `make grade_drc` draw
+further DRC windows of the patched block and of the grade, and `make
+grade_paths` classes the grade's worst setup paths at a stage. The views, their files and their targets
 are listed in the integration notes (`doc/integration.rst`, section 8).
 
 The sign-off command `signoff` must be installed on the machine. The tools of
@@ -206,6 +237,6 @@ each runs are listed in [tools/README.rst](tools/README.rst).
 | `rtl/`, `macros/` | RTL, one module per file, and the register-file models |
 | `model/`, `tests/` | Bit-exact model, prototype generator, vectors, scan and reset runs |
 | `tb/`, `eco/` | Self-checking testbench of release 1.0, eleven runs, and the patches of release 1.1 to the RTL and bench |
-| `constraints/` | SDC of the `func` and `shift` modes |
+| `constraints/` | SDC of the `func` and `shift` modes, and of each at the grade's period |
 | `flow/`, `scripts/` | Layout stages, views and the project's own checks |
 | `signoff/`, `runs/` | Sign-off configuration, open items, run table and records |
