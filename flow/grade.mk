@@ -116,7 +116,8 @@ check_design_grade: $(GRADE_DESIGN)
 # Each further seed draws another 36 of the die's 176 windows. The report
 # counts the grade's windows against the routed block of release 1.1, so
 # every window with a cell or wire of the grade's own counts as changed.
-GRADE_DRC_SEEDS ?=
+# Only the draws that reached a window not judged before are listed.
+GRADE_DRC_SEEDS ?= $(shell seq 1 16) $(shell seq 18 23) 25 26
 GRADE_DRC_RUNS  := $(GRADE_DRC_SEEDS:%=$(BUILD)/signoff/$(GRADE)-drc%/report.json)
 
 .PHONY: grade_drc

@@ -156,8 +156,9 @@ check_design_patch: $(PATCH_DESIGN)
 # The sign-off judges 36 of the die's 176 windows of 10 um, drawn by its
 # seed (0 in a whole run). Each further seed draws another 36, and the
 # report lists which windows have been judged against those that hold a cell,
-# fill cell or net that the patch changed.
-PATCH_DRC_SEEDS ?= $(shell seq 1 22)
+# fill cell or net that the patch changed. Past seed 26 only the draws that
+# reached a changed window not judged before are listed.
+PATCH_DRC_SEEDS ?= $(shell seq 1 26) 42 47 90
 PATCH_DRC_RUNS  := $(PATCH_DRC_SEEDS:%=$(BUILD)/signoff/$(TOP)-eco-drc%/report.json)
 PATCH_CELL_LEFS := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                    $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
