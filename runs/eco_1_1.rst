@@ -267,6 +267,18 @@ south-west corner), and two also hold new cells and fill (column 1 of line
 stay open as ``eco_drc_windows`` in ``signoff/pending``, and
 ``flow/patch_windows.py`` fails until every changed window is judged.
 
+The draws went on beside the work on the 1.25 GHz grade. Seeds 23 to 26
+judged five more changed windows. From seed 27 on, the windows of each draw
+were read from its cut files as soon as the deck had its input, and a draw
+that reached no changed window still unjudged was stopped there, before the
+deck ran, and is not counted. Of seeds 27 to 101, seeds 42, 47 and 90 were
+run to the end and judged columns 6, 15 and 6 of lines 5, 10 and 6; the
+others were stopped. Every draw run to the end passed. After 30 draws
+(seed 0, seeds 1 to 26, 42, 47 and 90, ``make patch_drc``), 115 of the 116
+changed windows and 171 of the 176 have been judged. The one left is column 0
+of line 0, the south-west corner, which holds redrawn wires to the clock and
+reset pins and few other shapes, so the weighted draw seldom takes it.
+
 8 What Failed on the Way
 ========================
 

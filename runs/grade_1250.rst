@@ -229,12 +229,75 @@ straps and pins.
 =============
 
 The whole sign-off judged 36 of the grade's 176 windows (seed 0) and passed,
-with no marker beyond the rules that stock blocks break. Further draws run
+with no marker beyond the rules that stock blocks break. Further draws ran
 with ``--only drc`` and seeds of their own, each into its own folder (``make
 grade_drc``, seeds in ``GRADE_DRC_SEEDS``), and ``flow/patch_windows.py``
 counts the windows that each judged against release 1.1's routed block, in
-which every window of the grade differs. The draws are recorded in section 9
-with the release run.
+which every window of the grade differs. From seed 4 on, the windows of each
+draw were read from its cut files as soon as the deck had its input, and a
+draw that reached no window still unjudged was stopped there, before the deck
+ran, and is not counted (seeds 17 and 24). The table below is the report
+(``build/grade/drc_windows.rpt``).
+
+.. code-block:: text
+
+   windows                               176 (16 x 11 of 9.963 x 9.671 um)
+   changed cells                       62466
+   changed fill cells                 349153
+   changed nets                        61281
+   windows with a changed cell or net    176
+
+   seed      judged   new  judged so far  changed judged
+   0             36    36             36              36
+   1             36    30             66              66
+   2             36    19             85              85
+   3             36    19            104             104
+   4             36    14            118             118
+   5             36     7            125             125
+   6             36     5            130             130
+   7             36     6            136             136
+   8             36     3            139             139
+   9             36     4            143             143
+   10            36     5            148             148
+   11            36     3            151             151
+   12            36     0            151             151
+   13            36     2            153             153
+   14            36     2            155             155
+   15            36     1            156             156
+   16            36     1            157             157
+   18            36     2            159             159
+   19            36     2            161             161
+   20            36     0            161             161
+   21            36     1            162             162
+   22            36     1            163             163
+   23            36     1            164             164
+   25            36     0            164             164
+   26            36     3            167             167
+
+   windows judged                        167 of 176
+   changed windows judged                167 of 176
+   changed windows not judged              9
+     column  0 line  0 (x    0.00, y    0.00 um)
+     column  0 line  1 (x    0.00, y    9.67 um)
+     column  0 line  9 (x    0.00, y   87.04 um)
+     column  0 line 10 (x    0.00, y   96.71 um)
+     column  1 line  0 (x    9.96, y    0.00 um)
+     column  6 line  5 (x   59.78, y   48.35 um)
+     column  7 line  5 (x   69.74, y   48.35 um)
+     column  7 line  6 (x   69.74, y   58.03 um)
+     column  9 line  1 (x   89.67, y    9.67 um)
+   windows not judged                      9
+
+Every draw run to the end passed, 25 in all (seed 0 of the whole sign-off,
+seeds 1 to 16, 18 to 23, 25 and 26), and 167 of the 176 windows have been
+judged. The nine left are sparse, so the draw, which prefers windows with
+more wires, seldom takes them: five at the west edge's corners, which hold
+fill, taps and a few wires beside the pin band, and four over register
+files (three over the middle memory column, one over the FFT memory), which
+are empty cells in the GDS with only the supply straps and a few wires over
+them. They stay open as
+``grade_drc_windows`` in ``signoff/pending``, and the report fails until
+every window is judged.
 
 8 Releases 1.0 and 1.1
 ======================
@@ -250,3 +313,37 @@ release run ``release_1_1`` byte for byte.
 
    2e50c929db9937b444d7e408bb62de8920af2d901bc331d55364a3e863a64ea7  build/final/chn.def       (release 1.0)
    2585a3b73057872cf0d5abdec9aa22e9285cea96fa006d4a5f3731dd3b4da4e8  build/eco/final/chn.def   (release 1.1)
+
+9 Release Run
+=============
+
+The release run ``release_1_2`` cloned commit ``710391d`` beside the locked
+limits, with an empty home folder and no build folder, and ran ``make
+THREADS=8 signoff`` (141 minutes, beside DRC draws) and then ``signoff run
+signoff/chn_1250.toml --release`` (39 minutes). Both exited with 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS chn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   own checks: 10 passed, 0 failed
+   SIGNOFF PASS chn-eco: 31 passed; not applicable: antenna, rebuilt, levels
+   own checks: 10 passed, 0 failed
+   SIGNOFF PASS chn_1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   own checks: 10 passed, 0 failed
+   SIGNOFF PASS chn_1250: 30 passed; not applicable: antenna, rebuilt, levels, faults   (--release)
+
+The lock check compared the clone with the locked folder and passed in all
+three sign-offs. The clock report passed at every corner for each block. Of
+the 99 figures of ``chn_1250``, only the RTL simulation's run time differed
+from those of run ``signoff_grade`` (5.85 s against 6.22 s), and the record
+check passed 17 of 17. The grade's own-check lines and clock reports equal
+those of the working build line for line. The routed DEFs of all three
+blocks equal those of the working build, releases 1.0 and 1.1 those of
+``release_1_1``, and every hand-off view of the three (LEF, netlist, SPEF,
+SDC of both modes, Liberty at three corners) equals the working build's byte
+for byte, the views of releases 1.0 and 1.1 having been written there before
+the constraints took the period from each mode's top file.
+
+Continuous integration from a clean clone of the same commit with an empty
+home folder (``.ci/run``, 8 checks with the grade's lock, design and bench)
+passed all eight in 34 minutes, beside the release run.

@@ -45,3 +45,6 @@ grade_released_netlist,10,release 1.1 netlist at 800 ps to tree repair,52169,885
 grade_route,10,routed grade with the ECO stage (flow timing),53072,8851,8030.3,21.3,0,10.1,0,0,grade_1250
 grade_first_signoff,10,whole sign-off of chn_1250 with moved north pins (FAIL frozen),53219,8851,8055.7,23.1,0,8.9,0,0,grade_1250
 signoff_grade,10,whole sign-off of chn_1250 (--record),53072,8851,8030.3,27.5,0,9.6,0,0,grade_1250
+eco_drc_more,10,further DRC draws of chn-eco (--only drc; seeds 23 to 26; 42; 47; 90),,,,,,,,0,eco_1_1
+grade_drc,10,DRC draws of chn_1250 (--only drc; GRADE_DRC_SEEDS),,,,,,,,0,grade_1250
+release_1_2,10,whole sign-off of chn_1250 (--release),53072,8851,8030.3,27.5,0,9.6,0,0,grade_1250

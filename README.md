@@ -32,12 +32,16 @@ placed and routed anew in the same outline, is pictured in
 
 ## Targets and results
 
-The grade's figures below come from its whole sign-off, run
-`signoff_grade`, which wrote the record of `chn_1250` in `runs/signoff.csv`,
-and from its own checks and clock report on the same database
-(`runs/grade_1250.rst`). Release 1.1's come from its release run
-`release_1_1` (`runs/eco_1_1.rst`, section 10), and make rebuilds its block
-to the same DEF. The RTL is the frozen one of commit `c28309d` with the patch
+The figures below come from the release run `release_1_2`
+(`runs/grade_1250.rst`, section 9): `make signoff` from a clean checkout of
+commit `710391d` beside the locked limits, with an empty home folder and an
+empty build folder, which rebuilt releases 1.0 and 1.1 to GDS and signed
+them off, built and signed off the grade, with the project's own checks and
+the clock report on all three databases, followed by `signoff run
+signoff/chn_1250.toml --release` on that build. The grade's figures equal
+those of the earlier run `signoff_grade`, which wrote the record of
+`chn_1250` in `runs/signoff.csv`, and release 1.1's rebuilt block, own checks
+and record equal those of its release run `release_1_1`. The RTL is the frozen one of commit `c28309d` with the patch
 `eco/rtl.patch` in both. Figures that touch the register files rest on their
 typical-only Liberty view and are estimates.
 
@@ -81,7 +85,7 @@ register files take 36.7 mW, and 71.6 mW in the grade, of which they take
 |---|---|---|---|
 | 1.0 | `d1f8540` | `release_1_0` | SIGNOFF PASS with `--release` (28 checks passed), nine own checks and the clock report passed |
 | 1.1 | `865edae` | `release_1_1` | SIGNOFF PASS with `--release` (30 checks passed), release 1.0 rebuilt and passed in the same run, ten own checks and the clock report passed on both databases |
-| 1.2 | this candidate | `signoff_grade` | SIGNOFF PASS (29 checks passed, frozen 4 of 4, goals 2 of 2), ten own checks and the clock report passed; the release run is to follow |
+| 1.2 | `710391d` | `release_1_2` | SIGNOFF PASS with `--release` (30 checks passed, frozen 4 of 4, goals 2 of 2), releases 1.0 and 1.1 rebuilt and passed in the same run, ten own checks and the clock report passed on all three databases |
 
 Every `make signoff` builds all three in turn, each in its own folder.
 
@@ -101,24 +105,25 @@ documents of that release.
 
 ## Status
 
-The grade and release 1.1 are signed off at the figures above. In run
-`signoff_grade` the whole sign-off of the grade under
-`signoff/chn_1250.toml`, with the locked limits of `chn_1250` and a frozen
-table that holds ports, pins, pin order and outline to the routed block of
-release 1.1, ended in SIGNOFF PASS (29 checks passed, frozen 4 of 4, goals 2
-of 2), and all ten of the project's own checks passed on the grade's
-database (Vt mix, utilization, pin pairing, port registers, memory power,
+The grade and release 1.1 are signed off at the figures above. In the
+release run the whole sign-off of the grade under `signoff/chn_1250.toml`,
+with the locked limits of `chn_1250` and a frozen table that holds ports,
+pins, pin order and outline to the routed block of release 1.1, ended in
+SIGNOFF PASS (30 checks passed, frozen 4 of 4, goals 2 of 2, the record
+check 17 of 17), both from `make signoff` and with `--release`, and all
+ten of the project's own checks passed on the grade's database (Vt mix, utilization, pin pairing, port registers, memory power,
 Liberty arcs, row seams at 800 ps, SDC views, scan shift and the four-state
 reset simulation), as did the clock report at SS, TT and FF. The grade's LEF
-abstract is release 1.1's, byte for byte. With the grade's constraints and
-settings in, make rebuilt release 1.0 and release 1.1 to the same DEFs as
-their release run `release_1_1`, byte for byte.
+abstract is release 1.1's, byte for byte. In the same run releases 1.0 and
+1.1 were rebuilt to the same DEFs and views as in their release run
+`release_1_1`, byte for byte, and passed their sign-offs (29 and 31 checks)
+and their own checks and clock reports. The lock check compared the clean
+checkout with the locked folder beside it and passed in all three.
 
 The grade closed with release 1.1's RTL and bench and the released stage
-scripts, at +27.5 ps of setup slack at SS. Synthesis at 800 ps and the
-layout's repair, which moved the critical arithmetic cones to SLVT (21.0% of
-cells against 13.2%), did it.
-The 200 worst paths at the start were all logic depth in the FFT, Farrow,
+scripts, at +27.5 ps of setup slack at SS, through synthesis at 800 ps and
+the layout's repair, which moved the critical arithmetic cones to SLVT
+(21.0% of cells against 13.2%). The 200 worst paths at the start were all logic depth in the FFT, Farrow,
 MAC, loop and AGC arithmetic, with no port, register-file or clock-gate
 path within 75 ps of them. Its settings keep the released outline and north
 pin centre, which the floorplan stage would otherwise have derived from the
@@ -130,7 +135,9 @@ Closed: every check of the sign-off command in both modes, for `chn`,
 `chn-eco` and `chn_1250`, the ten own checks and the clock report on all
 three databases. Open: no check fails. `signoff/pending` lists two items of
 the project's own, the DRC windows of the release 1.1 change and of the
-grade that no draw has judged yet (PENDING_DRC). The locked limits give
+grade that no draw has judged yet: one of the 116 windows that the change
+touched after 30 draws, and 9 of the grade's 176 after 25, every draw
+passing. The locked limits give
 the planned size as 104,000 cells, which their comment calls a ceiling for
 synthesis settings, twice the requirements' plan of about 52,000. The size
 check allows 1.5 times that setting, so it does not hold the block near its
