@@ -69,9 +69,9 @@ Every one of the 200 worst endpoints is a register-to-register path of 18 to
 25 cells in the arithmetic: the FFT twiddle products, the Farrow products,
 the MAC adders, the timing loop's filter and the AGC. Wires take under 2% of
 their delay, and no port, register-file or clock-gate path comes within
-75 ps of them. The negative skew of about 37 ps is the 5% derate on either
-side of a 230 ps tree, the same on every class, so useful skew has no
-systematic margin to move. The register files' 218 ps clock-to-output leaves
+75 ps of them. The negative skew of about 37 ps is the same on every class,
+and about 23 ps of it is the 5% derate on either side of a 230 ps tree, so
+useful skew has no systematic margin to move. The register files' 218 ps clock-to-output leaves
 their paths 475 ps to spare.
 
 3 Levers
@@ -109,12 +109,13 @@ areas as in release 1.1, and no path class was left that these would fix.
 The released netlist's run stopped after the tree; it was not routed.
 
 The layout stages then closed without a miss. The table below gives their
-own timing of the grade with extracted parasitics from the routing stage on.
+own timing of the grade, after placement repair with ideal clocks and with
+extracted parasitics from the routing stage on.
 
 ==========  ==========  =========  ==========  ========  ======
 Stage       Setup, SS   Hold, FF   Cells       SLVT      Util.
 ==========  ==========  =========  ==========  ========  ======
-place       +41.6 ps               49,250      27.0%     55%
+placement   +41.6 ps               49,250      27.0%     55%
 cts_repair  +18.5 ps    +8.0 ps    51,477      19.6%     57%
 route       +21.3 ps    +2.6 ps    52,306      21.3%
 eco         +21.3 ps    +10.1 ps   53,072      21.0%
