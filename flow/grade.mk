@@ -28,12 +28,7 @@ GRADE_CHECK_DIR   := $(GRADE_DIR)/checks
 # ----------------------------------------------------------------------------
 
 $(GRADE_DESIGN): $(call stamps,$(RTL_FILES) $(BENCH_FILES) design.json $(PATCH_FILES) $(GRADE_PATCHES) flow/patch_design.py)
-	rm -rf $(GRADE_COPY) && mkdir -p $(GRADE_COPY)
-	cp --parents $(RTL_FILES) $(BENCH_FILES) design.json $(GRADE_COPY)/
-	for file in $(PATCH_FILES) $(GRADE_PATCHES); do \
-	  patch -p1 --forward --no-backup-if-mismatch -d $(GRADE_COPY) < $$file || exit 1; \
-	done
-	python3 flow/patch_design.py --copy $(GRADE_COPY) --period-ns $(GRADE_PERIOD_NS) --sdc $(GRADE_SDC) --output $@
+	$(call patched_copy,$(GRADE_COPY),$(PATCH_FILES) $(GRADE_PATCHES),$@,--period-ns $(GRADE_PERIOD_NS) --sdc $(GRADE_SDC))
 
 $(GRADE_RTL): $(GRADE_DESIGN) ;
 
@@ -132,11 +127,7 @@ $(BUILD)/signoff/$(GRADE)-drc%/report.json: $(call stamps,$(GRADE_FINAL_DIR)/$(T
 	signoff run signoff/$(GRADE).toml --only drc --seed $* -j $(THREADS) --out $(@D)
 
 $(GRADE_DIR)/drc_windows.rpt: $(GRADE_DRC_RUNS) $(call stamps,flow/patch_windows.py flow/patch_files.py $(PATCH_FINAL_DIR)/$(TOP).def)
-	$(PYTHON_EXE) flow/patch_windows.py --before $(PATCH_FINAL_DIR)/$(TOP).def --after $(GRADE_FINAL_DIR)/$(TOP).def \
-	  $(addprefix --lef ,$(PATCH_CELL_LEFS)) \
-	  $(if $(wildcard $(BUILD)/signoff/$(GRADE)/drc),--run 0=$(BUILD)/signoff/$(GRADE)) \
-	  $(foreach seed,$(GRADE_DRC_SEEDS),--run $(seed)=$(BUILD)/signoff/$(GRADE)-drc$(seed)) \
-	  --output $@
+	$(call drc_windows,$(PATCH_FINAL_DIR)/$(TOP).def,$(GRADE_FINAL_DIR)/$(TOP).def,$(GRADE),$(GRADE_DRC_SEEDS),$@)
 
 grade_drc: grade_gds
 	@$(MAKE) --no-print-directory $(GRADE_DIR)/drc_windows.rpt

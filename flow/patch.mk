@@ -18,13 +18,18 @@ PATCH_SYNTH_DIR := $(PATCH_DIR)/synth
 # Patched copy
 # ----------------------------------------------------------------------------
 
-$(PATCH_DESIGN): $(call stamps,$(RTL_FILES) $(BENCH_FILES) design.json $(PATCH_FILES) flow/patch_design.py)
-	rm -rf $(PATCH_COPY) && mkdir -p $(PATCH_COPY)
-	cp --parents $(RTL_FILES) $(BENCH_FILES) design.json $(PATCH_COPY)/
-	for file in $(PATCH_FILES); do \
-	  patch -p1 --forward --no-backup-if-mismatch -d $(PATCH_COPY) < $$file || exit 1; \
+# $(call patched_copy,FOLDER,PATCHES,DESIGN,OPTIONS)
+define patched_copy
+	rm -rf $(1) && mkdir -p $(1)
+	cp --parents $(RTL_FILES) $(BENCH_FILES) design.json $(1)/
+	for file in $(2); do \
+	  patch -p1 --forward --no-backup-if-mismatch -d $(1) < $$file || exit 1; \
 	done
-	python3 flow/patch_design.py --copy $(PATCH_COPY) --output $@
+	python3 flow/patch_design.py --copy $(1) $(4) --output $(3)
+endef
+
+$(PATCH_DESIGN): $(call stamps,$(RTL_FILES) $(BENCH_FILES) design.json $(PATCH_FILES) flow/patch_design.py)
+	$(call patched_copy,$(PATCH_COPY),$(PATCH_FILES),$@)
 
 $(PATCH_RTL): $(PATCH_DESIGN) ;
 
@@ -169,12 +174,17 @@ PATCH_CELL_LEFS := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_
 $(BUILD)/signoff/$(TOP)-eco-drc%/report.json: $(call stamps,$(PATCH_FINAL_DIR)/$(TOP).def flow/gds.py) | $(PATCH_FINAL_DIR)/$(TOP).gds
 	signoff run signoff/$(TOP)_eco.toml --only drc --seed $* -j $(THREADS) --out $(@D)
 
-$(PATCH_DIR)/drc_windows.rpt: $(PATCH_DRC_RUNS) $(call stamps,flow/patch_windows.py flow/patch_files.py $(FINAL_DIR)/$(TOP).def)
-	$(PYTHON_EXE) flow/patch_windows.py --before $(FINAL_DIR)/$(TOP).def --after $(PATCH_FINAL_DIR)/$(TOP).def \
+# $(call drc_windows,BEFORE_DEF,AFTER_DEF,NAME,SEEDS,REPORT)
+define drc_windows
+	$(PYTHON_EXE) flow/patch_windows.py --before $(1) --after $(2) \
 	  $(addprefix --lef ,$(PATCH_CELL_LEFS)) \
-	  $(if $(wildcard $(BUILD)/signoff/$(TOP)-eco/drc),--run 0=$(BUILD)/signoff/$(TOP)-eco) \
-	  $(foreach seed,$(PATCH_DRC_SEEDS),--run $(seed)=$(BUILD)/signoff/$(TOP)-eco-drc$(seed)) \
-	  --output $@
+	  $(if $(wildcard $(BUILD)/signoff/$(3)/drc),--run 0=$(BUILD)/signoff/$(3)) \
+	  $(foreach seed,$(4),--run $(seed)=$(BUILD)/signoff/$(3)-drc$(seed)) \
+	  --output $(5)
+endef
+
+$(PATCH_DIR)/drc_windows.rpt: $(PATCH_DRC_RUNS) $(call stamps,flow/patch_windows.py flow/patch_files.py $(FINAL_DIR)/$(TOP).def)
+	$(call drc_windows,$(FINAL_DIR)/$(TOP).def,$(PATCH_FINAL_DIR)/$(TOP).def,$(TOP)-eco,$(PATCH_DRC_SEEDS),$@)
 
 patch_drc: $(PATCH_DIR)/drc_windows.rpt
 
