@@ -43,10 +43,11 @@ all: synth synth_taps eq early
 # -----------------------------------------------------------------------------
 
 # A stamp is rewritten only when its file's content changes.
+# Levels built side by side stamp the same files, so each writes its own
+# temporary file.
 $(BUILD)/stamps/%.sha: % FORCE
 	@mkdir -p $(@D)
-	@sha256sum $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $< > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 FORCE:
 
@@ -140,22 +141,6 @@ early: $(EARLY_DEF)
 check_design:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/check_design
 
-# The whole sign-off, then the project's own checks, which read its power
-# report, and the clock report at every corner, of the released block, the
-# patched one and the 1.25 GHz grade in turn. All run even when one fails.
-signoff: gds views patch_gds patch_views grade_gds grade_views
-	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory own_checks || status=1; \
-	$(MAKE) --no-print-directory clock_report || status=1; \
-	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory patch_own_checks || status=1; \
-	$(MAKE) --no-print-directory patch_clock_report || status=1; \
-	signoff run signoff/$(GRADE).toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory grade_own_checks || status=1; \
-	$(MAKE) --no-print-directory grade_clock_report || status=1; \
-	exit $$status
-
 # -----------------------------------------------------------------------------
 # Assertions
 # -----------------------------------------------------------------------------
@@ -197,6 +182,50 @@ check_model:
 
 -include flow/patch.mk
 -include flow/grade.mk
+-include flow/compact.mk
+
+# -----------------------------------------------------------------------------
+# Sign-off of every level
+# -----------------------------------------------------------------------------
+
+# Each level is built, signed off whole and given the project's own checks,
+# which read its power report, and the clock report at every corner. Levels
+# are independent apart from their inputs, so make -j 2 runs two side by side.
+# Every step runs even when one fails, and the last target reports each level.
+SIGNOFF_LEVELS := chn chn-eco $(GRADE) $(COMPACT)
+
+# $(call signoff_level,LEVEL,CONFIGURATION,CHECK TARGETS)
+define signoff_level
+	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/$(1).status
+	@status=0; \
+	signoff run signoff/$(2).toml -j $(THREADS) || status=1; \
+	for target in $(3); do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	echo $$status > $(BUILD)/signoff/$(1).status
+endef
+
+.PHONY: $(SIGNOFF_LEVELS:%=signoff_%)
+
+signoff_chn: gds views
+	$(call signoff_level,chn,$(TOP),own_checks clock_report)
+
+signoff_chn-eco: patch_gds patch_views
+	$(call signoff_level,chn-eco,$(TOP)_eco,patch_own_checks patch_clock_report)
+
+signoff_$(GRADE): grade_gds grade_views
+	$(call signoff_level,$(GRADE),$(GRADE),grade_own_checks grade_clock_report)
+
+signoff_$(COMPACT): compact_gds compact_views
+	$(call signoff_level,$(COMPACT),$(COMPACT),compact_own_checks compact_clock_report check_floorplan_compact compact_eq)
+
+signoff: $(SIGNOFF_LEVELS:%=signoff_%)
+	@failed=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  status=$$(cat $(BUILD)/signoff/$$level.status 2>/dev/null || echo missing); \
+	  if [ "$$status" = 0 ]; then echo "level $$level passed"; else echo "level $$level failed ($$status)"; failed=1; fi; \
+	done; \
+	exit $$failed
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -276,3 +276,91 @@ same settings (no restart), two commits one boundary apart, the old step
 written back before ``COMMIT`` (no restart), a step write refused while a
 commit is pending, and the sweep overlap, which cannot occur, since
 boundaries are at least 64 cycles apart and a sweep lasts 24.
+
+Review of the Compact Block
+===========================
+
+The plan of the compact block (specification, section 13) was reviewed
+against the requirements before its first layout, by working concrete cases
+through it and recomputing its figures from the floorplan of release 1.1's
+netlist, the flow settings and the kit's LEF. The table keeps each fault with
+its fix.
+
+.. list-table:: Compact block findings
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The FFT fence is fuller than the placement density. Global placement
+       fills a fence net of its halos, hold strips and taps. The planned FFT
+       fence of 72.31 x 32.13 um less the delay line, its halo and hold strip
+       and its taps leaves 2,072 um2 for 1,645.0 um2 of cells, 79.4% against
+       a placement density of 0.78. The channel was sized with its halos and
+       hold strips over the full core height, though the columns stand 58
+       and 86 um tall, so it was really filled to 66%.
+     - High
+     - The channel is sized from its free area: its cells at 0.74 plus the
+       keep-outs over the columns' own height, 34.3 um instead of 37.4 um.
+       The back end takes the 3.1 um and a density of 0.73, so channel, FFT
+       and back end come to 74%, 74% and 73% net of their keep-outs. The
+       floorplan report gives each fence's fill on that net area.
+     - The floorplan report of the compact block and the placement of run
+       ``compact_place``.
+   * - C2
+     - The strap costs in tracks were about half the real ones. The M5 and
+       M6 spacing tables give 0.072 um beside any wire 0.025 um wide or more,
+       so an M5 strap blocks 5 or 6 tracks and an M6 strap 7 or 8. A pair
+       takes about 20% of M5 and 18% of M6. Over a memory at the 0.54 um
+       pitch the 0.15 um between a VDD and a VSS strap leaves no M5 track.
+     - Medium
+     - The specification states the real costs and that no wire crosses a
+       memory on M5, so wires from south to north pass beside the columns.
+       The pitches stay, since the memory drop needs the closer M5 straps,
+       and global routing is to confirm them.
+     - The layer table and overflow of the compact block's global route.
+   * - C3
+     - No check of the project held the compact block: neither its
+       floorplan check nor an equivalence proof of its placed netlist, whose
+       reference is release 1.1's patched RTL.
+     - Low
+     - ``make compact_eq`` proves the placed netlist against the patched
+       RTL, and the compact level of ``make signoff`` runs it with the
+       floorplan check.
+     - ``make signoff``.
+   * - C4
+     - With M8 strap centres at 3.78 + 5.4k um, only 17 fit under the core's
+       top, 9 of ``VSS`` and 8 of ``VDD``, not 13 or 14. The integration
+       figures (strap table, the chip's share of the drop) were not restated,
+       and no drop was estimated at the delay line, whose neighbourhood fills
+       from 62% to about 74%.
+     - Low
+     - Counts taken from the power grid report. The integration notes give
+       the compact block's straps and drop in a section of their own, and the
+       flow's placement drop estimate is recorded.
+     - The power grid report and the drop estimate of run ``compact_place``.
+   * - C5
+     - Small figures were off: the core's mid-height is 48.60 um, the west
+       and east port registers stand about 135 um apart, the free rows come
+       to about 1,745 um2, and the row piece west of the west column is
+       14.98 um.
+     - Low
+     - Corrected in section 13.
+     - Reading of section 13.
+
+The other cases held: the outline (14,192.8 um2, width over height 1.502,
+63.7% expected, the next smaller die at 64.47%), the west and east pins
+(22.27 um of band on M4 and M6 tracks, every east pin on its west partner's
+layer and track, inside the east strip), the north and south bands, the
+memory placement on the M4 track grid with 4.40 and 4.48 um of rows beside
+the east column, the row pieces against the 14 um tap rule, the spare groups
+(60 on a 10 x 6 grid, 1.00%, a grid reach of 10.68 um and 13.96 um after 12
+centres moved off keep-outs), the spare flops against scan and shift timing,
+the tie nets (20 loads, no fanout limit in the Liberty or the constraints), a
+tied spare flop with a free output in an equivalence proof of the project's
+settings, the trunk to a root 67.7 um from each strip, and the standard
+cells' drop (about 0.79%).

@@ -43,6 +43,10 @@ foreach area [dict values $placed_area] {
   set cell_area [expr {$cell_area + $area}]
 }
 
+# Spare gates join after global placement, so their share is counted now.
+set spare_area [expr {$spare_share * $cell_area}]
+set cell_area  [expr {$cell_area + $spare_area}]
+
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
@@ -202,6 +206,18 @@ set fft_height  [microns [[$fft getMaster] getHeight]]
 set west_count   [expr {[llength $banks] / 2}]
 set west_banks   [lrange $banks 0 [expr {$west_count - 1}]]
 set east_banks   [lrange $banks $west_count end]
+
+# Packed fences count the keep-outs inside the channel, the halo and hold
+# strip beside each column, over the height of the columns alone instead of
+# the full height of the core.
+if {$channel_free_area} {
+  set keepout_area 0.0
+  foreach count [list [llength $west_banks] [llength $east_banks]] {
+    set column_height [expr {$count * $bank_height}]
+    set keepout_area [expr {$keepout_area + $macro_halo * ($column_height + 2 * $macro_halo) + $hold_strip * $column_height}]
+  }
+  set channel_width [snap_up [expr {([dict get $unit_area channel] / $channel_density + $keepout_area) / $core_height}] 0.054]
+}
 
 set west_column_x [snap_macro_x [expr {$core_lx + max($strip_width, $row_piece_min) + $macro_halo}]]
 set east_column_x [snap_macro_x [expr {$west_column_x + $bank_width + $channel_width}]]
@@ -398,17 +414,54 @@ dict for {unit box} $region_boxes {
 }
 
 # ----------------------------------------------------------------------------
+# Fence fill
+# ----------------------------------------------------------------------------
+
+# Global placement fills a fence net of the keep-outs and memories inside it,
+# which the report gives for each fence. The 1.25 GHz grade placed its FFT
+# fence at 66.5% against a placement density of 62%, so this is no stop.
+proc overlap_area {a b} {
+  lassign $a alx aly aux auy
+  lassign $b blx bly bux buy
+  set width  [expr {min($aux, $bux) - max($alx, $blx)}]
+  set height [expr {min($auy, $buy) - max($aly, $bly)}]
+  return [expr {$width > 0 && $height > 0 ? $width * $height : 0.0}]
+}
+
+set keepouts {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keepouts [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+set fence_fill [dict create]
+dict for {unit box} $region_boxes {
+  lassign $box lx ly ux uy
+  set net_area [expr {($ux - $lx) * ($uy - $ly)}]
+  foreach keepout $keepouts {
+    set net_area [expr {$net_area - [overlap_area $box $keepout]}]
+  }
+  set fill [expr {[dict get $unit_area $unit] / $net_area}]
+  dict set fence_fill $unit $fill
+}
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
 set report [open [file join $report_dir floorplan.rpt] w]
 puts $report [format "%-24s %10.3f x %.3f um" "Die" $die_width $die_height]
 puts $report [format "%-24s %10.3f x %.3f um" "Core" $core_width $core_height]
-puts $report [format "%-24s %10.1f um2" "Cell area with scan" $cell_area]
+puts $report [format "%-24s %10.1f um2" "Cell area with scan" [expr {$cell_area - $spare_area}]]
+if {$spare_area > 0.0} {
+  puts $report [format "%-24s %10.1f um2" "Spare gate share" $spare_area]
+  puts $report [format "%-24s %10.1f um2 in %.0f cells" "Tap cells" [expr {$taps * $tap_area}] $taps]
+}
 puts $report [format "%-24s %10.1f um2" "Macro area" $macro_area]
 puts $report [format "%-24s %10.1f %%" "Expected utilization" [expr {100 * $utilization}]]
 dict for {unit box} $region_boxes {
-  puts $report [format "%-24s %10.1f um2 in %d cells, box %s" "Region $unit" [dict get $unit_area $unit] [llength [dict get $unit_members $unit]] [lmap v $box {format %.2f $v}]]
+  puts $report [format "%-24s %10.1f um2 in %d cells, box %s, %.1f %% net" "Region $unit" [dict get $unit_area $unit] \
+    [llength [dict get $unit_members $unit]] [lmap v $box {format %.2f $v}] [expr {100 * [dict get $fence_fill $unit]}]]
 }
 foreach macro [concat $banks [list $fft]] {
   puts $report [format "%-24s %s %s" [[$macro getMaster] getName] [$macro getOrient] [lmap v [macro_box $macro] {format %.3f $v}]]

@@ -12,7 +12,7 @@ LAYOUT_CONFIG   ?= chn
 
 export PLATFORM_DIR LAYOUT_DIR NETLIST SDC_FUNC LAYOUT_CONFIG
 
-LAYOUT_STAGES   := floorplan pdn scan_swap place_global scan_stitch place_repair place_detail route_global
+LAYOUT_STAGES   := floorplan pdn scan_swap place_global scan_stitch spare_gates place_repair place_detail route_global
 
 .PHONY: $(LAYOUT_STAGES) place layout_picture check_floorplan clean_layout
 
@@ -30,7 +30,8 @@ $(LAYOUT_DIR)/pdn.odb:          $(LAYOUT_DIR)/floorplan.odb
 $(LAYOUT_DIR)/scan_swap.odb:    $(LAYOUT_DIR)/pdn.odb
 $(LAYOUT_DIR)/place_global.odb: $(LAYOUT_DIR)/scan_swap.odb
 $(LAYOUT_DIR)/scan_stitch.odb:  $(LAYOUT_DIR)/place_global.odb
-$(LAYOUT_DIR)/place_repair.odb: $(LAYOUT_DIR)/scan_stitch.odb
+$(LAYOUT_DIR)/spare_gates.odb:  $(LAYOUT_DIR)/scan_stitch.odb
+$(LAYOUT_DIR)/place_repair.odb: $(LAYOUT_DIR)/spare_gates.odb
 $(LAYOUT_DIR)/place_detail.odb: $(LAYOUT_DIR)/place_repair.odb
 $(LAYOUT_DIR)/route_global.odb: $(LAYOUT_DIR)/place_detail.odb
 

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage scan_stitch
+open_stage spare_gates
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -52,6 +52,7 @@ set channel_density      0.60
 set strip_density        0.50
 set back_end_density     0.60
 set strip_width          8.0
+set channel_free_area    0
 set fft_west_gap         20.0
 
 # Pins
@@ -125,6 +126,20 @@ set repair_wire_length  180
 set repair_setup_margin 20
 
 # ----------------------------------------------------------------------------
+# Spare gates
+# ----------------------------------------------------------------------------
+
+# Groups of gates for metal-only fixes, a share of the standard-cell area,
+# spread so that no point of the core is farther than the reach from one.
+# The second inverter gives the select of the AO22 mux its complement.
+set spare_share         0.0
+set spare_reach         15.0
+set spare_tie           TIELOx1_ASAP7_75t_L
+set spare_masters       {INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L
+                         NOR2x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L
+                         AO22x1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
 # Configurations
 # ----------------------------------------------------------------------------
 
@@ -141,6 +156,16 @@ switch $layout_config {
     set fixed_die        {159.408 106.380}
     set north_pin_centre 112.880
     set memory_m5_pitch  0.54
+  }
+  chn_compact {
+    set target_utilization 0.65
+    set channel_density    0.74
+    set channel_free_area  1
+    set back_end_density   0.73
+    set strip_density      0.60
+    set place_density      0.78
+    set memory_m5_pitch    0.54
+    set spare_share        0.01
   }
   default {
     error "no layout settings for configuration $layout_config"

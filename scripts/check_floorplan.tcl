@@ -382,13 +382,16 @@ result chain_count [expr {[llength $scan_inputs] == $scan_chain_target && [lleng
 set missing 0
 set plain {}
 set unclocked {}
+set spare_flops {}
 foreach inst $cells {
   set name [[$inst getMaster] getName]
   if {[string match {SDF*} $name] && ![dict exists $on_chain $inst]} {
     incr missing
   }
   if {[string match {DFF*} $name] && ![inside_units $inst $synchronizer_modules]} {
-    if {[clock_port [[$inst findITerm CLK] getNet]] eq ""} {
+    if {[string match {spare_*} [$inst getName]]} {
+      lappend spare_flops [$inst getName]
+    } elseif {[clock_port [[$inst findITerm CLK] getNet]] eq ""} {
       lappend unclocked [$inst getName]
     } else {
       lappend plain [$inst getName]
@@ -404,7 +407,8 @@ if {[llength $plain] > 0} {
 if {[llength $unclocked] > 0} {
   lappend chain_faults "[llength $unclocked] flops on a tied clock, such as [lindex $unclocked 0]"
 }
-result chains [expr {[llength $chain_faults] == 0}] "[dict size $on_chain] flops on chains [join [lrange $chain_faults 0 3] {; }]"
+result chains [expr {[llength $chain_faults] == 0}] \
+  "[dict size $on_chain] flops on chains, [llength $spare_flops] spare flops apart [join [lrange $chain_faults 0 3] {; }]"
 
 set enable_loads [llength [[$block findNet scan_en] getITerms]]
 result scan_enable_tree [expr {$enable_loads <= $enable_port_fanout}] "$enable_loads loads on the port net"
@@ -495,6 +499,103 @@ if {$floating > 0} {
   lappend supply_faults "$floating supply pins off their net"
 }
 result supply_layers [expr {[llength $supply_faults] == 0}] "pins on [join $supply_pin_layers { and }], M7 under $top_supply_layer only, every supply pin joined [join [lrange $supply_faults 0 3] {, }]"
+
+# ----------------------------------------------------------------------------
+# Spare gates
+# ----------------------------------------------------------------------------
+
+# A group is complete when it holds every cell of the settings' list, each
+# input on the group's tie cell and each output free. Its place is the centre
+# of its cells, and every point of the core on a 1 um grid must lie within
+# reach of one.
+set groups [dict create]
+set cell_area 0.0
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+    dict lappend groups $group $inst
+  } elseif {[$master getType] ne "CORE_WELLTAP"} {
+    set cell_area [expr {$cell_area + [master_area $master]}]
+  }
+}
+
+set expected [lsort [concat [list $spare_tie] $spare_masters]]
+set spare_faults {}
+set spare_area 0.0
+set centres {}
+dict for {group members} $groups {
+  set masters [lsort [lmap inst $members {[$inst getMaster] getName}]]
+  if {$masters ne $expected} {
+    lappend spare_faults "group $group holds [llength $members] cells, not the list"
+    continue
+  }
+  set tie ""
+  foreach inst $members {
+    if {[[$inst getMaster] getName] eq $spare_tie} {
+      set tie [[$inst findITerm L] getNet]
+    }
+  }
+  set lx 1e12
+  set ly 1e12
+  set ux -1e12
+  set uy -1e12
+  foreach inst $members {
+    set spare_area [expr {$spare_area + [master_area [$inst getMaster]]}]
+    lassign [box_um [$inst getBBox]] ilx ily iux iuy
+    set lx [expr {min($lx, $ilx)}]
+    set ly [expr {min($ly, $ily)}]
+    set ux [expr {max($ux, $iux)}]
+    set uy [expr {max($uy, $iuy)}]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[$iterm isOutputSignal]} {
+        set is_tie [expr {[[$inst getMaster] getName] eq $spare_tie}]
+        if {!$is_tie && [$iterm getNet] ne "NULL"} {
+          lappend spare_faults "$pin drives [[$iterm getNet] getName]"
+        }
+      } elseif {[$iterm getSigType] eq "CLOCK"} {
+        if {[clock_port [$iterm getNet]] ne $core_clock} {
+          lappend spare_faults "$pin is not on $core_clock"
+        }
+      } elseif {[$iterm getNet] ne $tie} {
+        lappend spare_faults "$pin is not tied"
+      }
+    }
+  }
+  lappend centres [list [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}]]
+}
+
+set share [expr {$cell_area > 0.0 ? 100.0 * $spare_area / $cell_area : 0.0}]
+set farthest 0.0
+if {[llength $centres] > 0} {
+  for {set y [expr {ceil($core_ly)}]} {$y <= $core_uy} {set y [expr {$y + 1.0}]} {
+    for {set x [expr {ceil($core_lx)}]} {$x <= $core_ux} {set x [expr {$x + 1.0}]} {
+      set nearest 1e9
+      foreach centre $centres {
+        lassign $centre cx cy
+        set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+      }
+      set farthest [expr {max($farthest, $nearest)}]
+    }
+  }
+}
+
+if {$spare_share > 0.0} {
+  set target [expr {100.0 * $spare_share}]
+  if {abs($share - $target) > 0.25 * $target} {
+    lappend spare_faults [format "share %.2f %% against %.1f %%" $share $target]
+  }
+  if {[llength $centres] == 0 || $farthest > $spare_reach} {
+    lappend spare_faults [format "a point %.1f um from the nearest group" $farthest]
+  }
+} elseif {[dict size $groups] > 0} {
+  lappend spare_faults "[dict size $groups] groups where none is planned"
+}
+result spare_gates [expr {[llength $spare_faults] == 0}] [format "%d groups, %.1f um2, %.2f %% of the cells, farthest point %.1f um, reach %.0f um %s" \
+  [llength $centres] $spare_area $share $farthest $spare_reach [join [lrange $spare_faults 0 3] {, }]]
 
 # ----------------------------------------------------------------------------
 # Verdict

@@ -1,0 +1,98 @@
+# ============================================================================
+# compact.mk: compact block of release 1.1 with spare gates
+# ============================================================================
+
+# The compact block lays out release 1.1's patched netlist anew, with the
+# released stage scripts, in a smaller outline and with spare gate groups.
+# LAYOUT_CONFIG picks its settings in flow/settings.tcl.
+COMPACT             := chn_compact
+COMPACT_DIR         := $(BUILD)/compact
+COMPACT_LAYOUT_DIR  := $(COMPACT_DIR)/layout
+COMPACT_FINAL_DIR   := $(COMPACT_DIR)/final
+COMPACT_VIEW_DIR    := $(COMPACT_DIR)/views
+COMPACT_CHECK_DIR   := $(COMPACT_DIR)/checks
+COMPACT_NETLIST     := $(PATCH_SYNTH_DIR)/$(TOP).v
+
+.PHONY: compact_place compact_route_global compact_final compact_gds compact_views compact_own_checks \
+        compact_clock_report compact_paths compact_picture compact_maps check_floorplan_compact
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+COMPACT_LAYOUT := LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) FINAL_DIR=$(COMPACT_FINAL_DIR) \
+                  NETLIST=$(COMPACT_NETLIST) SDC_FUNC=constraints/func.sdc LAYOUT_CONFIG=$(COMPACT)
+
+# $(call compact_make,TARGETS)
+compact_make = $(MAKE) --no-print-directory $(COMPACT_LAYOUT) $(1)
+
+compact_place: $(COMPACT_NETLIST)
+	@$(call compact_make,$(COMPACT_LAYOUT_DIR)/place_detail.odb)
+
+compact_route_global: $(COMPACT_NETLIST)
+	@$(call compact_make,$(COMPACT_LAYOUT_DIR)/route_global.odb)
+
+compact_final: $(COMPACT_NETLIST)
+	@$(call compact_make,$(COMPACT_FINAL_DIR)/$(TOP).odb)
+
+compact_gds: compact_final
+	@$(call compact_make,$(COMPACT_FINAL_DIR)/$(TOP).gds)
+
+compact_picture: compact_final
+	@$(call compact_make,$(COMPACT_LAYOUT_DIR)/route.png)
+
+# Density and congestion maps of the placed block
+compact_maps: compact_place
+	@$(call compact_make,$(COMPACT_LAYOUT_DIR)/place_detail.png)
+
+# Worst setup paths of a stage at SS, by unit and cause
+COMPACT_PATH_STAGE ?= place_detail
+COMPACT_PATH_KIND  ?= placement
+
+compact_paths:
+	env $(COMPACT_LAYOUT) PATH_STAGE=$(COMPACT_PATH_STAGE) PATH_PARASITICS=$(COMPACT_PATH_KIND) PATH_COUNT=200 \
+	  $(ROUTER) flow/path_classes.tcl > $(COMPACT_LAYOUT_DIR)/paths_$(COMPACT_PATH_STAGE).log 2>&1 \
+	  || { tail -n 20 $(COMPACT_LAYOUT_DIR)/paths_$(COMPACT_PATH_STAGE).log; exit 1; }
+	python3 flow/path_classes.py $(COMPACT_LAYOUT_DIR)/reports/paths_$(COMPACT_PATH_STAGE).rpt \
+	  --classes $(COMPACT_LAYOUT_DIR)/reports/paths_$(COMPACT_PATH_STAGE)_classes.rpt \
+	  --output $(COMPACT_LAYOUT_DIR)/reports/path_classes_$(COMPACT_PATH_STAGE).rpt
+	@cat $(COMPACT_LAYOUT_DIR)/reports/path_classes_$(COMPACT_PATH_STAGE).rpt
+
+check_floorplan_compact: compact_place
+	@$(call compact_make,check_floorplan)
+
+# ----------------------------------------------------------------------------
+# Views, own checks and clock report
+# ----------------------------------------------------------------------------
+
+COMPACT_SETTINGS := $(COMPACT_LAYOUT) VIEW_SOURCE=$(COMPACT_FINAL_DIR)/$(TOP).odb VIEW_DIR=$(COMPACT_VIEW_DIR) \
+                    CHECK_DIR=$(COMPACT_CHECK_DIR) POWER_TABLE=$(BUILD)/signoff/$(COMPACT)/power/instances.tsv \
+                    RESET_RTL="$(PATCH_RTL)" UTILIZATION_DB=$(COMPACT_LAYOUT_DIR)/place_detail.odb \
+                    CHAIN_FILE=$(COMPACT_LAYOUT_DIR)/reports/scan_chains.txt
+
+compact_views: compact_final
+	@$(MAKE) --no-print-directory $(COMPACT_SETTINGS) views
+
+compact_own_checks: compact_final
+	@$(MAKE) --no-print-directory $(COMPACT_SETTINGS) own_checks
+
+compact_clock_report: compact_final
+	@$(MAKE) --no-print-directory $(COMPACT_SETTINGS) CLOCK_DATABASE=$(COMPACT_FINAL_DIR)/$(TOP).odb clock_report
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed block
+# ----------------------------------------------------------------------------
+
+# The placed netlist, chains stitched and spare gates in, is proved against
+# release 1.1's patched RTL.
+COMPACT_EQ_NETLIST := $(COMPACT_LAYOUT_DIR)/place_detail.v
+
+.PHONY: compact_eq
+
+$(COMPACT_DIR)/eq/equivalent: $(call stamps,$(COMPACT_EQ_NETLIST) $(PATCH_SYNTH_DIR)/$(TOP).v $(PATCH_RTL) $(EQ_INPUTS))
+	$(call prove_equal,$(TOP),$(PATCH_RTL),$(COMPACT_EQ_NETLIST),$(PATCH_SYNTH_DIR)/stages,$(@D))
+	touch $@
+
+compact_eq: compact_place
+	@$(call compact_make,$(COMPACT_EQ_NETLIST))
+	@$(MAKE) --no-print-directory $(COMPACT_DIR)/eq/equivalent
