@@ -233,7 +233,8 @@ signoff: $(SIGNOFF_LEVELS:%=signoff_%)
 
 # Each check runs even when an earlier one fails, and the last line counts
 # them. The flow runs through detailed placement, with the chains stitched.
-CHECKS := check_design check_assertions check_model eq early check_floorplan check_design_patch check_design_grade
+CHECKS := check_design check_assertions check_model eq early check_floorplan check_design_patch check_design_grade \
+          check_floorplan_compact compact_eq
 
 check:
 	@passed=0; failed=0; \

@@ -12,7 +12,7 @@ set db    [ord::get_db]
 if {$spare_share <= 0.0} {
   puts "spare gates: none in configuration $layout_config"
   save_stage spare_gates
-  return
+  exit
 }
 
 # ----------------------------------------------------------------------------

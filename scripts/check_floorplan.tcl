@@ -583,7 +583,29 @@ if {[llength $centres] > 0} {
   }
 }
 
+# The planned count is the share in groups, rounded to the nearest whole
+# grid as square as the core, which grows until its cells' corners are within
+# reach of their centres.
 if {$spare_share > 0.0} {
+  set group_area [master_area [[ord::get_db] findMaster $spare_tie]]
+  foreach name $spare_masters {
+    set group_area [expr {$group_area + [master_area [[ord::get_db] findMaster $name]]}]
+  }
+  set width   [expr {$core_ux - $core_lx}]
+  set height  [expr {$core_uy - $core_ly}]
+  set wanted  [expr {int(ceil($spare_share * ($cell_area + $spare_area) / $group_area))}]
+  set columns [expr {max(1, round(sqrt($wanted * $width / $height)))}]
+  set lines   [expr {max(1, round(double($wanted) / $columns))}]
+  while {hypot($width / $columns / 2.0, $height / $lines / 2.0) > $spare_reach} {
+    if {$width / $columns >= $height / $lines} {
+      incr columns
+    } else {
+      incr lines
+    }
+  }
+  if {[llength $centres] != $columns * $lines} {
+    lappend spare_faults "[llength $centres] complete groups against $columns x $lines planned"
+  }
   set target [expr {100.0 * $spare_share}]
   if {abs($share - $target) > 0.25 * $target} {
     lappend spare_faults [format "share %.2f %% against %.1f %%" $share $target]
