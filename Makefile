@@ -217,7 +217,7 @@ signoff_$(GRADE): grade_gds grade_views
 	$(call signoff_level,$(GRADE),$(GRADE),grade_own_checks grade_clock_report)
 
 signoff_$(COMPACT): compact_gds compact_views
-	$(call signoff_level,$(COMPACT),$(COMPACT),compact_own_checks compact_clock_report check_floorplan_compact compact_eq)
+	$(call signoff_level,$(COMPACT),$(COMPACT),compact_own_checks compact_clock_report check_floorplan_compact compact_eq compact_lef_compare)
 
 signoff: $(SIGNOFF_LEVELS:%=signoff_%)
 	@failed=0; \

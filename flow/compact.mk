@@ -96,3 +96,16 @@ $(COMPACT_DIR)/eq/equivalent: $(call stamps,$(COMPACT_EQ_NETLIST) $(PATCH_SYNTH_
 compact_eq: compact_place
 	@$(call compact_make,$(COMPACT_EQ_NETLIST))
 	@$(MAKE) --no-print-directory $(COMPACT_DIR)/eq/equivalent
+
+# ----------------------------------------------------------------------------
+# Abstract against release 1.1
+# ----------------------------------------------------------------------------
+
+# Names, directions, layers, edges, order, pairing and supply pins must equal
+# release 1.1's; the outline and pin positions differ by design.
+.PHONY: compact_lef_compare
+
+compact_lef_compare: compact_views patch_views
+	@mkdir -p $(COMPACT_CHECK_DIR)
+	python3 flow/lef_compare.py --before $(PATCH_VIEW_DIR)/$(TOP).lef --after $(COMPACT_VIEW_DIR)/$(TOP).lef \
+	  --output $(COMPACT_CHECK_DIR)/lef_compare.rpt

@@ -142,7 +142,7 @@ for {set line 0} {$line < $lines} {incr line} {
     set bottom [expr {[$core yMin] + $row * $row_height}]
 
     set tie [odb::dbInst_create $block [$db findMaster $spare_tie] ${name}_tie]
-    set tie_net [odb::dbNet_create $block ${name}_tie]
+    set tie_net [odb::dbNet_create $block ${name}_low]
     [$tie findITerm L] connect $tie_net
     set members [list $tie]
     set counts [dict create]

@@ -44,3 +44,18 @@ chn_1250,setup_slack_ns,0.027519
 chn_1250,synth_cells,46162
 chn_1250,timed_endpoints,36914
 chn_1250,wire_length_um,321350
+chn_compact,bench_cycles,98282
+chn_compact,bench_input_msps,562.4
+chn_compact,cell_area_um2,7894.88
+chn_compact,core_area_um2,13631
+chn_compact,die_area_um2,14192.8
+chn_compact,excepted_endpoints,1596
+chn_compact,exceptions,8
+chn_compact,hold_slack_ns,0.00691
+chn_compact,max_delays_ns,0.889
+chn_compact,period_ns,0.889
+chn_compact,power_mw,64.1756
+chn_compact,setup_slack_ns,0.023439
+chn_compact,synth_cells,44822
+chn_compact,timed_endpoints,36914
+chn_compact,wire_length_um,304508
