@@ -466,10 +466,13 @@ in the block specification, section 11.
 9 Sign-off State
 ================
 
-Release 1.2, the 1.25 GHz grade of section 10, is signed off at 800 ps under
-its own configuration, in run ``signoff_grade``, with setup +27.5 ps at SS
-and hold +9.6 ps at FF, and its ten own checks passed. The rest of this
-section is about release 1.1.
+Release 1.3, the compact block of section 11, is signed off at 889 ps under
+its own configuration, in run ``signoff_compact``, with setup +23.4 ps at SS
+and hold +6.9 ps at FF, and its ten own checks passed. Release 1.2, the
+1.25 GHz grade of section 10, is signed off at 800 ps under its own
+configuration, in run ``signoff_grade``, with setup +27.5 ps at SS and hold
++9.6 ps at FF, and its ten own checks passed. The rest of this section is
+about release 1.1.
 
 Release 1.1 is signed off. Under its own configuration, with the frozen
 table of the change, the sign-off command passed every check in both modes
@@ -545,3 +548,111 @@ straps the grade's memory grid has M5 stripes at twice the released density,
 which brought the drop at the FFT delay memory to 1.70%. The chip's grid may
 then drop at most 0.30% on ``VDD``. Power and drop rest on the register
 files' typical-only view and are estimates.
+
+11 The Compact Block
+====================
+
+Release 1.3 is a compact block of release 1.1 for a shorter row, laid out
+anew from release 1.1's synthesized netlist in a smaller outline (block
+specification, section 13). Its function, clocks, modes, port budgets,
+layers, supply and pins (names, edges, layers, east and west pairing and
+order along each edge) are those of release 1.1, and its LEF abstract lists
+the same pins with the same directions and layers (``make
+compact_lef_compare``). The outline, the pin positions and the supply straps
+follow the smaller die, so the chip places it from its own views, in
+``build/compact/views`` (``make compact_gds compact_views``), named as in
+section 8. A row takes four instances of one kind.
+
+11.1 Outline and pins
+---------------------
+
+The table below gives what differs for placement and pin access, from the
+routed block of the sign-off run ``signoff_compact``.
+
+=====================================  ======================  ======================
+Figure                                 Release 1.1             Compact block
+=====================================  ======================  ======================
+Die                                    159.408 x 106.380 um    146.016 x 97.200 um
+Die area                               16,958 um2              14,193 um2
+Core                                   156.816 x 104.220 um    143.424 x 95.040 um
+Instance pitch in the row              159.408 um              146.016 um
+Row of four                            637.632 um              584.064 um
+West and east pin band, y              42.06 to 64.33 um       37.45 to 59.72 um
+North pin band, x                      106.62 to 119.10 um     96.78 to 109.26 um
+South pin band, x                      1.98 to 12.54 um        1.98 to 12.54 um
+M8 straps, y                           3.780 + 5.4 k, k 0-18   3.780 + 5.4 k, k 0-17
+M9 straps, x                           3.996 + 5.4 k, k 0-28   3.996 + 5.4 k, k 0-26
+M7 width blocked by the columns        15.776 um (9.9%)        14.688 um (10.1%)
+=====================================  ======================  ======================
+
+The instances sit in R0, 146.016 um apart, with their lower edges on one line.
+The width is 3,042 M5 tracks and the pin bands keep their layers, pitches and
+order, so the tracks of section 1.3 and the abutment of section 1.1 hold
+unchanged, and every east pin meets its neighbour's west pin on the same
+layer and track. The first straps of each net and the ``VSS``-first order
+are those of section 6, over the shorter extents (M8 from x = 1.30 to
+145.20 um, M9 from y = 1.07 to 96.38 um).
+
+11.2 Timing and power
+---------------------
+
+The table below lists the figures of the chip's timing and supply, from the
+sign-off run ``signoff_compact``, its clock report at each corner and its own
+checks.
+
+=====================================  ==================  ==================
+Figure                                 Release 1.1         Compact block
+=====================================  ==================  ==================
+``clk`` minimum period in the SS view  863.9 ps            871.4 ps
+``clk`` mean latency, SS / TT / FF     223.7 / 172.8 /     212.6 / 164.4 /
+                                       145.4 ps            138.7 ps
+``clk`` late maximum, SS               255.5 ps            242.3 ps
+``ring_clk`` mean latency, SS          173.8 ps            170.4 ps
+Hold buffers behind the west inputs    422                 390
+Seam paths, setup SS / hold FF         +567.5 / +56.0 ps   +569.5 / +54.5 ps
+Power in the workload (TT)             63.8 mW             64.2 mW
+Static drop, VDD and VSS               1.63%, 1.36%        1.44%, 1.10%
+Chip's share of the 2% on VDD          0.37% (2.6 mV)      0.56% (3.9 mV)
+=====================================  ==================  ==================
+
+The chip delivers ``clk`` to each south-west corner as in section 2, and the
+compact block's insertion delay is 11 ps shorter at SS. A row of four compact
+instances was timed by the row check at 889 ps, with the margins above. The
+drop is measured as in section 6, from the M9 straps at 0.7 V, and its worst
+point is again the FFT delay memory, now at (92.4, 17.2) um. Its memory grid
+has M5 stripes at twice the density of release 1.1, as the 1.25 GHz grade
+has. Power and drop rest on the register files' typical-only view and are
+estimates.
+
+11.3 Spare gates
+----------------
+
+The compact block holds 60 groups of spare gates for fixes in the metal
+layers alone (block specification, section 13.6). Each group has a tie cell,
+two inverters, a buffer, NAND2, NOR2, AOI21, OAI21, XOR2, an AO22 for a 2:1
+mux and a flip-flop on ``clk``, all named ``spare_NN_`` with the group's
+number, every input tied low and every output free. A fix cuts a tie, routes
+its signals to the pins and leaves the rest of the group tied. The table
+below gives the group numbers on the grid, with the centres of its lines (y)
+and of its columns (x, in the heading).
+
+=========  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+y (um)     8.47    22.81   37.15   51.49   65.84   80.18   94.52   108.86  123.21  137.55
+=========  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+88.20      50      51      52      53      54      55      56      57      58      59
+72.36      40      41      42      43      44      45      46      47      48      49
+56.52      30      31      32      33      34      35      36      37      38      39
+40.68      20      21      22      23      24      25      26      27      28      29
+24.84      10      11      12      13      14      15      16      17      18      19
+9.00       0       1       2       3       4       5       6       7       8       9
+=========  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+Twelve groups stand off their grid point, clear of a memory, its halo or its
+hold strip: the six of column 65.84 um at x = 70.34 um, group 6 at (94.03,
+6.55) um, group 11 at (21.59, 19.48) um, group 16 at (97.52, 24.84) um,
+groups 21 and 31 at x = 15.27 um (y = 43.36 and 59.20 um), and group 41 at
+(24.17, 79.74) um. Each group stands in one to three rows around its centre
+after legalization. Every point of the core lies within 14.0 um of a group's
+centre. The spare flops hang on leaves of the ``clk`` tree like other
+registers and are on no scan chain. The spare cells draw 0.08 mW in the
+workload, almost all of it the flops' clock pins.

@@ -109,3 +109,32 @@ compact_lef_compare: compact_views patch_views
 	@mkdir -p $(COMPACT_CHECK_DIR)
 	python3 flow/lef_compare.py --before $(PATCH_VIEW_DIR)/$(TOP).lef --after $(COMPACT_VIEW_DIR)/$(TOP).lef \
 	  --output $(COMPACT_CHECK_DIR)/lef_compare.rpt
+
+# ----------------------------------------------------------------------------
+# DRC on further windows
+# ----------------------------------------------------------------------------
+
+# The compact block is laid out anew, so every window with a cell or a wire
+# counts, and the report lists those that no draw has judged.
+COMPACT_DRC_SEEDS ?=
+COMPACT_DRC_RUNS  := $(COMPACT_DRC_SEEDS:%=$(BUILD)/signoff/$(COMPACT)-drc%/report.json)
+
+.PHONY: compact_drc
+
+ifneq ($(FINAL_DIR),$(COMPACT_FINAL_DIR))
+$(COMPACT_FINAL_DIR)/$(TOP).def $(COMPACT_FINAL_DIR)/$(TOP).gds:
+	@$(call compact_make,$@)
+endif
+
+$(BUILD)/signoff/$(COMPACT)-drc%/report.json: $(call stamps,$(COMPACT_FINAL_DIR)/$(TOP).def flow/gds.py) | $(COMPACT_FINAL_DIR)/$(TOP).gds
+	signoff run signoff/$(COMPACT).toml --only drc --seed $* -j $(THREADS) --out $(@D)
+
+$(COMPACT_DIR)/drc_windows.rpt: $(COMPACT_DRC_RUNS) $(call stamps,flow/patch_windows.py flow/patch_files.py $(COMPACT_FINAL_DIR)/$(TOP).def)
+	$(PYTHON_EXE) flow/patch_windows.py --after $(COMPACT_FINAL_DIR)/$(TOP).def \
+	  $(addprefix --lef ,$(PATCH_CELL_LEFS)) \
+	  $(if $(wildcard $(BUILD)/signoff/$(COMPACT)/drc),--run 0=$(BUILD)/signoff/$(COMPACT)) \
+	  $(foreach seed,$(COMPACT_DRC_SEEDS),--run $(seed)=$(BUILD)/signoff/$(COMPACT)-drc$(seed)) \
+	  --output $@
+
+compact_drc: compact_gds
+	@$(MAKE) --no-print-directory $(COMPACT_DIR)/drc_windows.rpt

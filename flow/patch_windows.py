@@ -15,7 +15,7 @@ import klayout.db as db
 from patch_files import read_def, read_sizes
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--before", required=True, help="DEF of the released block")
+parser.add_argument("--before", help="DEF of the released block; without it every cell and net is new")
 parser.add_argument("--after", required=True, help="DEF of the patched block")
 parser.add_argument("--lef", action="append", required=True, help="cell LEF, once a file")
 parser.add_argument("--run", action="append", default=[], help="SEED=FOLDER of a DRC run")
@@ -38,10 +38,13 @@ def net_points(text):
 
 
 sizes = read_sizes(arguments.lef)
-units, die, cells_before, nets_before = read_def(arguments.before)
 units_after, die_after, cells_after, nets_after = read_def(arguments.after)
-if (units, die) != (units_after, die_after):
-    sys.exit("the two layouts differ in units or die")
+if arguments.before:
+    units, die, cells_before, nets_before = read_def(arguments.before)
+    if (units, die) != (units_after, die_after):
+        sys.exit("the two layouts differ in units or die")
+else:
+    units, die, cells_before, nets_before = units_after, die_after, {}, {}
 
 left, bottom, right, top = (value / units for value in die)
 columns = math.ceil((right - left) / arguments.window_um)

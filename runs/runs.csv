@@ -48,3 +48,7 @@ signoff_grade,10,whole sign-off of chn_1250 (--record),53072,8851,8030.3,27.5,0,
 eco_drc_more,10,further DRC draws of chn-eco (--only drc; seeds 23 to 26; 42; 47; 90),,,,,,,,0,eco_1_1
 grade_drc,10,DRC draws of chn_1250 (--only drc; GRADE_DRC_SEEDS),,,,,,,,0,grade_1250
 release_1_2,10,whole sign-off of chn_1250 (--release),53072,8851,8030.3,27.5,0,9.6,0,0,grade_1250
+compact_place,10,detailed placement of chn_compact (kept floorplan),47911,8911,8923,32.4,0,-9.9,0.098,,compact
+compact_route_global,10,global route of chn_compact before the tree,47911,8911,8923,29.4,0,,0,,compact
+compact_route,10,routed chn_compact with the ECO stage (flow timing),51521,8911,7894.9,17.6,0,9.0,0,0,compact
+signoff_compact,10,whole sign-off of chn_compact (--record),51521,8911,7894.9,23.4,0,6.9,0,0,compact

@@ -11,14 +11,18 @@ resampler, and each channel has its own Gardner timing loop and AGC. The core
 runs at 889 ps (1.125 GHz), and configuration comes over a register ring at
 10 ns.
 
-This is release 1.2, a 1.25 GHz speed grade of release 1.1. The grade runs
-the core at 800 ps with release 1.1's function, outline, pins, pin order,
-layers and supply pins, so it takes the same place in the row. Release 1.1
-stays as it is, at 889 ps, and is rebuilt and signed off beside the grade.
-Release 1.1 differs from release 1.0 in one behaviour: a commit that changes
-a slot's step restarts the slot, as a new enable or bin does (block
-specification, section 13), made as an ECO on the routed block of release
-1.0, whose RTL, bench and layout scripts stay as they were.
+This is release 1.3, a compact block of release 1.1 for a shorter row:
+release 1.1's netlist laid out anew in 146.0 x 97.2 um (14,193 um2 against
+16,958 um2), at 65% utilization after placement, with the same function,
+clocks, port budgets, layers, supply and pins (names, edges, layers, pairing
+and order), and 60 groups of spare gates for later fixes in the metal layers
+alone. Release 1.2 is a 1.25 GHz speed grade of release 1.1, at 800 ps in
+release 1.1's outline. Releases 1.1 and 1.2 stay as they are and are rebuilt
+and signed off beside the compact block. Release 1.1 differs from release
+1.0 in one behaviour: a commit that changes a slot's step restarts the slot,
+as a new enable or bin does (block specification, section 14), made as an
+ECO on the routed block of release 1.0, whose RTL, bench and layout scripts
+stay as they were.
 
 ![Routed layout](doc/layout.png)
 
@@ -26,58 +30,60 @@ The picture shows the routed block of release 1.1, 159.4 x 106.4 um: the five
 history register files in two facing columns around the MAC channel on the
 west side, the FFT delay line in the south-east and the back end under the
 north pins (written by `flow/route_picture.tcl`, `make patch_picture`). The
-cells of the change are mapped in `runs/eco_1_1.rst`, and the grade's layout,
+cells of the change are mapped in `runs/eco_1_1.rst`, the grade's layout,
 placed and routed anew in the same outline, is pictured in
-`runs/grade_1250.rst`.
+`runs/grade_1250.rst`, and the compact block's in `runs/compact.rst`.
 
 ## Targets and results
 
-The figures below come from the release run `release_1_2`
-(`runs/grade_1250.rst`, section 9): `make signoff` from a clean checkout of
-commit `710391d` beside the locked limits, with an empty home folder and an
-empty build folder, which rebuilt releases 1.0 and 1.1 to GDS and signed
-them off, built and signed off the grade, with the project's own checks and
-the clock report on all three databases, followed by `signoff run
-signoff/chn_1250.toml --release` on that build. The grade's figures equal
-those of the earlier run `signoff_grade`, which wrote the record of
-`chn_1250` in `runs/signoff.csv`, and release 1.1's rebuilt block, own checks
-and record equal those of its release run `release_1_1`. The RTL is the frozen one of commit `c28309d` with the patch
-`eco/rtl.patch` in both. Figures that touch the register files rest on their
-typical-only Liberty view and are estimates.
+The figures of release 1.1 and of the grade come from the release run
+`release_1_2` (`runs/grade_1250.rst`, section 9): `make signoff` from a clean
+checkout of commit `710391d` beside the locked limits, with empty home and
+build folders, followed by `signoff run signoff/chn_1250.toml --release`.
+Those of the compact block come from its whole sign-off `signoff_compact`
+(`runs/compact.rst`, section 6), which wrote the record of `chn_compact` in
+`runs/signoff.csv`, with its own checks and clock report on the same
+database. The RTL is the frozen one of commit `c28309d` with the patch
+`eco/rtl.patch` in all three. Figures that touch the register files rest on
+their typical-only Liberty view and are estimates.
 
-| Target | Limit | Release 1.1 | Grade (release 1.2) | Source |
-|---|---|---|---|---|
-| Core clock | 889 ps, 800 ps in the grade | 889 ps | 800 ps | locked limits |
-| Setup at SS, 5% OCV, 27 ps uncertainty | >= 0 | +30.9 ps | +27.5 ps | sign-off slack |
-| Hold at FF | >= 0 | +9.4 ps | +9.6 ps | sign-off slack |
-| Die area | <= 16,958 um2 | 16,958 um2 | 16,958 um2 | sign-off goal |
-| Ports, pins, pin order, outline of release 1.1 | unchanged | | 0 changes each | sign-off `frozen` |
-| Sustained input rate | >= 562 MS/s, >= 624 MS/s in the grade | 562.4 MS/s | 625 MS/s | bench, workload run |
-| Clock insertion at SS | <= 350 ps | 255.5 ps (clk), 208.3 ps (ring_clk) | 254.9 ps (clk), 208.1 ps (ring_clk) | clock report |
-| Clock skew, clk and ring_clk | <= 80 ps | 21.8 and 25.0 ps at SS, 19.3 and 19.6 ps at TT, 17.9 and 16.9 ps at FF | 17.8 and 24.0 ps at SS, 17.5 and 19.6 ps at TT, 17.8 and 17.1 ps at FF | clock report |
-| West against east port registers | <= 40 ps | 6.8 ps at SS, 7.3 ps at TT, 8.0 ps at FF | 6.0 ps at SS, 5.6 ps at TT, 5.4 ps at FF | clock report |
-| Port registers against the mean | <= 20 ps | 6.7 ps worst (north, FF) | 4.2 ps worst (east, SS) | clock report |
-| SLVT share | <= 32% | 13.2% of 51,254 cells | 21.0% of 53,072 cells | own check `vt_mix` |
-| Utilization at RTL freeze | 54% | 54.3% placed (release 1.0), 56.5% routed | 55.5% placed, 57.4% routed | own check `utilization`, sign-off placement |
-| Static IR drop per rail | <= 2% | 1.63% (VDD), 1.36% (VSS), estimates | 1.70% (VDD), 1.18% (VSS), estimates | sign-off ir |
-| Signal layers | M1 to M6 | no signal on M7 or above | no signal on M7 or above | sign-off routing |
-| Output pins with a gate before them | none | none of 144 | none of 144 | own check `port_registers` |
-| East pins on the west partner's track | all | 117 of 117 | 117 of 117 | own check `pin_pairing` |
-| Memory power taken for IR | >= 2 mW each | 6.05 mW lowest (estimate) | 6.71 mW lowest (estimate) | own check `memory_power` |
-| Liberty views against the routed block | within 10 ps | 0 of 6,816 figures over, worst 0.54 ps | 0 of 6,816 figures over, worst 0.56 ps | own check `liberty_arcs` |
-| Seam paths of four abutted instances | >= 0 | setup +567.5 ps at SS, hold +56.0 ps at FF | setup +479.9 ps at SS, hold +60.6 ps at FF, at 800 ps | own check `row_seams` |
-| Endpoints a chip's timing session leaves untimed | clock-gate test pins only | 0 in `func`, 27 test pins in `shift` | 0 in `func`, 27 test pins in `shift` | own check `sdc_views` |
-| Cells added by the change of release 1.1 | <= 359, the synthesized cones | 359 | | sign-off goal on `frozen` |
-| Cells moved or resized by that change | 0 | 0 (81 dead gates removed, listed) | | sign-off goal on `frozen` |
-| Nets with changed wires by that change | <= 1,000 | 912 | | sign-off goal on `frozen` |
-| Cells (planned about 52,000) | | 44,822 synthesized, 51,254 routed | 46,162 synthesized, 53,072 routed | sign-off size, placement |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | sign-off mutants |
-| Coverage | 90% | 98.3% lines, 95.9% branches | 98.3% lines, 95.9% branches | sign-off coverage |
+| Target | Limit | Release 1.1 | Grade (release 1.2) | Compact (release 1.3) | Source |
+|---|---|---|---|---|---|
+| Core clock | 889 ps, 800 ps in the grade | 889 ps | 800 ps | 889 ps | locked limits |
+| Setup at SS, 5% OCV, 27 ps uncertainty | >= 0 | +30.9 ps | +27.5 ps | +23.4 ps | sign-off slack |
+| Hold at FF | >= 0 | +9.4 ps | +9.6 ps | +6.9 ps | sign-off slack |
+| Die area | <= 16,958 um2, <= 14,300 um2 compact | 16,958 um2 | 16,958 um2 | 14,193 um2 | sign-off goal |
+| Ports and pin order of release 1.1 (and pins, outline in the grade) | unchanged | | 0 changes each | 0 changes each | sign-off `frozen` |
+| Sustained input rate | >= 562 MS/s, >= 624 MS/s in the grade | 562.4 MS/s | 625 MS/s | 562.4 MS/s | bench, workload run |
+| Clock insertion at SS | <= 350 ps | 255.5 ps (clk), 208.3 ps (ring_clk) | 254.9 ps (clk), 208.1 ps (ring_clk) | 242.3 ps (clk), 201.1 ps (ring_clk) | clock report |
+| Clock skew, clk and ring_clk | <= 80 ps | 21.8 and 25.0 ps at SS, 19.3 and 19.6 ps at TT, 17.9 and 16.9 ps at FF | 17.8 and 24.0 ps at SS, 17.5 and 19.6 ps at TT, 17.8 and 17.1 ps at FF | 18.8 and 22.5 ps at SS, 17.3 and 19.6 ps at TT, 18.1 and 18.4 ps at FF | clock report |
+| West against east port registers | <= 40 ps | 6.8 ps at SS, 7.3 ps at TT, 8.0 ps at FF | 6.0 ps at SS, 5.6 ps at TT, 5.4 ps at FF | 4.2 ps at SS, 4.8 ps at TT, 4.9 ps at FF | clock report |
+| Port registers against the mean | <= 20 ps | 6.7 ps worst (north, FF) | 4.2 ps worst (east, SS) | 5.5 ps worst (east, SS) | clock report |
+| SLVT share | <= 32% | 13.2% of 51,254 cells | 21.0% of 53,072 cells | 18.9% of 51,521 cells | own check `vt_mix` |
+| Utilization at placement | 54%, 65% compact | 54.3% placed (release 1.0), 56.5% routed | 55.5% placed, 57.4% routed | 65.5% placed, 67.8% routed | own check `utilization`, sign-off placement |
+| Static IR drop per rail | <= 2% | 1.63% (VDD), 1.36% (VSS), estimates | 1.70% (VDD), 1.18% (VSS), estimates | 1.44% (VDD), 1.10% (VSS), estimates | sign-off ir |
+| Signal layers | M1 to M6 | no signal on M7 or above | no signal on M7 or above | no signal on M7 or above | sign-off routing |
+| Output pins with a gate before them | none | none of 144 | none of 144 | none of 144 | own check `port_registers` |
+| East pins on the west partner's track | all | 117 of 117 | 117 of 117 | 117 of 117 | own check `pin_pairing` |
+| Memory power taken for IR | >= 2 mW each | 6.05 mW lowest (estimate) | 6.71 mW lowest (estimate) | 6.05 mW lowest (estimate) | own check `memory_power` |
+| Liberty views against the routed block | within 10 ps | 0 of 6,816 figures over, worst 0.54 ps | 0 of 6,816 figures over, worst 0.56 ps | 0 of 6,816 figures over, worst 0.48 ps | own check `liberty_arcs` |
+| Seam paths of four abutted instances | >= 0 | setup +567.5 ps at SS, hold +56.0 ps at FF | setup +479.9 ps at SS, hold +60.6 ps at FF, at 800 ps | setup +569.5 ps at SS, hold +54.5 ps at FF | own check `row_seams` |
+| Endpoints a chip's timing session leaves untimed | clock-gate test pins only | 0 in `func`, 27 test pins in `shift` | 0 in `func`, 27 test pins in `shift` | 0 in `func`, 27 test pins in `shift` | own check `sdc_views` |
+| Spare gate groups, share and reach | about 1%, within 15 um | | | 60 groups, 0.97% of the placed cells, 14.0 um | floorplan check |
+| Abstract against release 1.1 | same pins, order, pairing, supply pins | | identical file | same; outline and 261 pin positions differ | `make compact_lef_compare` |
+| Cells added by the change of release 1.1 | <= 359, the synthesized cones | 359 | | | sign-off goal on `frozen` |
+| Cells moved or resized by that change | 0 | 0 (81 dead gates removed, listed) | | | sign-off goal on `frozen` |
+| Nets with changed wires by that change | <= 1,000 | 912 | | | sign-off goal on `frozen` |
+| Cells (planned about 52,000) | | 44,822 synthesized, 51,254 routed | 46,162 synthesized, 53,072 routed | 44,822 synthesized, 51,521 routed | sign-off size, placement |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | sign-off mutants |
+| Coverage | 90% | 98.3% lines, 95.9% branches | 98.3% lines, 95.9% branches | 98.3% lines, 95.9% branches | sign-off coverage |
 
 Total power in the workload is 63.8 mW in release 1.1, of which the six
-register files take 36.7 mW, and 71.6 mW in the grade, of which they take
-40.7 mW (estimates). The die is 159.408 x 106.380 um (16,958 um2) and the core
-156.816 x 104.220 um (16,343 um2).
+register files take 36.7 mW, 71.6 mW in the grade, of which they take
+40.7 mW, and 64.2 mW in the compact block (estimates). Releases 1.1 and 1.2
+are 159.408 x 106.380 um (16,958 um2) with a core of 156.816 x 104.220 um;
+the compact block is 146.016 x 97.200 um (14,193 um2) with a core of
+143.424 x 95.040 um.
 
 ## Releases
 
@@ -86,63 +92,66 @@ register files take 36.7 mW, and 71.6 mW in the grade, of which they take
 | 1.0 | `d1f8540` | `release_1_0` | SIGNOFF PASS with `--release` (28 checks passed), nine own checks and the clock report passed |
 | 1.1 | `865edae` | `release_1_1` | SIGNOFF PASS with `--release` (30 checks passed), release 1.0 rebuilt and passed in the same run, ten own checks and the clock report passed on both databases |
 | 1.2 | `710391d` | `release_1_2` | SIGNOFF PASS with `--release` (30 checks passed, frozen 4 of 4, goals 2 of 2), releases 1.0 and 1.1 rebuilt and passed in the same run, ten own checks and the clock report passed on all three databases |
+| 1.3 | candidate | `signoff_compact` | SIGNOFF PASS with `--record` (29 checks passed, frozen 2 of 2, goals 2 of 2), ten own checks, the clock report, the floorplan check, the equivalence proof and the abstract comparison passed; the release run from a clean clone is still to come |
 
-Every `make signoff` builds all three in turn, each in its own folder.
+Every `make signoff` builds and signs off all four levels, each in its own
+folder. `make -j 2 THREADS=6 signoff` runs two levels side by side.
 
 | Release | Build | Folder | Sign-off |
 |---|---|---|---|
 | 1.0 | `make gds views` | `build/final`, `build/views` | `signoff run signoff/chn.toml` |
 | 1.1 | `make patch_gds patch_views` | `build/eco/final`, `build/eco/views` | `signoff run signoff/chn_eco.toml` |
 | 1.2, the grade | `make grade_gds grade_views` | `build/grade/final`, `build/grade/views` | `signoff run signoff/chn_1250.toml` |
+| 1.3, the compact block | `make compact_gds compact_views` | `build/compact/final`, `build/compact/views` | `signoff run signoff/chn_compact.toml` |
 
 `rtl/`, `tb/`, `design.json` and the layout scripts of release 1.0 build
 release 1.0 to the same DEF as before. Release 1.1 is that block with the
-patches in `eco/`, and the grade is release 1.1's copy synthesized and laid
-out anew at 800 ps, with the settings of its configuration
-(`flow/settings.tcl`, section Configurations, and `flow/grade.mk`). A
+patches in `eco/`, the grade is release 1.1's copy synthesized and laid
+out anew at 800 ps, and the compact block is release 1.1's netlist laid out
+anew in the smaller outline with spare gates, each with the settings of its
+configuration (`flow/settings.tcl`, section Configurations, `flow/grade.mk`
+and `flow/compact.mk`). A
 checkout of commit `d1f8540` or `865edae` gives release 1.0 or 1.1 with the
 documents of that release.
 
 ## Status
 
-The grade and release 1.1 are signed off at the figures above. In the
-release run the whole sign-off of the grade under `signoff/chn_1250.toml`,
-with the locked limits of `chn_1250` and a frozen table that holds ports,
-pins, pin order and outline to the routed block of release 1.1, ended in
-SIGNOFF PASS (30 checks passed, frozen 4 of 4, goals 2 of 2, the record
-check 17 of 17), both from `make signoff` and with `--release`, and all
-ten of the project's own checks passed on the grade's database (Vt mix, utilization, pin pairing, port registers, memory power,
-Liberty arcs, row seams at 800 ps, SDC views, scan shift and the four-state
-reset simulation), as did the clock report at SS, TT and FF. The grade's LEF
-abstract is release 1.1's, byte for byte. In the same run releases 1.0 and
-1.1 were rebuilt to the same DEFs and views as in their release run
-`release_1_1`, byte for byte, and passed their sign-offs (29 and 31 checks)
-and their own checks and clock reports. The lock check compared the clean
-checkout with the locked folder beside it and passed in all three.
+The compact block is signed off at the figures above, in the working build
+at commit `710c682`: the whole sign-off under `signoff/chn_compact.toml`,
+with the locked limits of `chn_compact` and a frozen table that holds ports
+and pin order to the routed block of release 1.1, ended in SIGNOFF PASS (29
+checks passed, frozen 2 of 2, goals 2 of 2) and wrote its record, and the
+ten own checks, the clock report at SS, TT and FF, the floorplan check with
+its spare groups, the equivalence proof of the placed netlist and the
+comparison of the abstract with release 1.1's all passed. It closed at the
+first placed floorplan, with every fence filled to 73% or 74% net of its
+keep-outs, the memory grid's M5 stripes at twice release 1.1's density, and
+the worst setup paths all logic depth in the arithmetic
+(`runs/compact.rst`). Its release run from a clean clone has not been made
+yet.
 
-The grade closed with release 1.1's RTL and bench and the released stage
-scripts, at +27.5 ps of setup slack at SS, through synthesis at 800 ps and
-the layout's repair, which moved the critical arithmetic cones to SLVT
-(21.0% of cells against 13.2%). The 200 worst paths at the start were all logic depth in the FFT, Farrow,
-MAC, loop and AGC arithmetic, with no port, register-file or clock-gate
-path within 75 ps of them. Its settings keep the released outline and north
-pin centre, which the floorplan stage would otherwise have derived from the
-larger netlist, and double the memory grid's M5 stripes, which took the
-drop at the FFT delay memory from 1.95% to 1.70%
-(`runs/grade_1250.rst`).
+The grade and release 1.1 are signed off at the figures above, from the
+release run `release_1_2`. There the whole sign-off of the grade ended in
+SIGNOFF PASS (30 checks passed, frozen 4 of 4, goals 2 of 2, the record
+check 17 of 17), both from `make signoff` and with `--release`, and all ten
+of the project's own checks and the clock report passed on the grade's
+database. The grade's LEF abstract is release 1.1's, byte for byte, and
+releases 1.0 and 1.1 were rebuilt to the same DEFs and views as in their
+release run `release_1_1` and passed their sign-offs (29 and 31 checks).
+After the compact block's changes to the flow, releases 1.0, 1.1 and 1.2
+were rebuilt again to the same routed DEFs, byte for byte.
 
 Closed: every check of the sign-off command in both modes, for `chn`,
-`chn-eco` and `chn_1250`, the ten own checks and the clock report on all
-three databases. Open: no check fails. `signoff/pending` lists two items of
-the project's own, the DRC windows of the release 1.1 change and of the
-grade that no draw has judged yet: one of the 116 windows that the change
-touched after 30 draws, and 9 of the grade's 176 after 25, every draw
-passing. The locked limits give
+`chn-eco`, `chn_1250` and `chn_compact`, the ten own checks and the clock
+report on all four databases. Open: no check fails. `signoff/pending` lists
+the project's own items: the DRC windows that no draw has judged yet, of the
+release 1.1 change, of the grade and of the compact block (each with its
+figures there). The locked limits give
 the planned size as 104,000 cells, which their comment calls a ceiling for
 synthesis settings, twice the requirements' plan of about 52,000. The size
 check allows 1.5 times that setting, so it does not hold the block near its
-plan; the blocks have 44,822 and 46,162 logic cells synthesized and 51,254
-and 53,072 routed, within 1.5 x 52,000 either way.
+plan; the blocks have 44,822 and 46,162 logic cells synthesized and 51,254,
+53,072 and 51,521 routed, within 1.5 x 52,000 either way.
 
 The change: `eco/rtl.patch` adds the step to the restart comparison of the
 eight restart-mask registers. Synthesis of the patched copy changed their
@@ -180,10 +189,11 @@ and the back-end units take the engine reset on ports still named
 
 ## What went unchecked
 
-- DRC was judged on 36 of the die's 176 windows in each sign-off run.
-  Further draws of release 1.1's change and of the grade, and the windows
-  they left, are in `runs/eco_1_1.rst` (section 7), `runs/grade_1250.rst`
-  (section 7) and `signoff/pending`. Some 34,000 markers a run, in 13 or 14
+- DRC was judged on 36 of the die's 176 windows (150 in the compact block)
+  in each sign-off run. Further draws of release 1.1's change, of the grade
+  and of the compact block, and the windows they left, are in
+  `runs/eco_1_1.rst` (section 7), `runs/grade_1250.rst` (section 7),
+  `runs/compact.rst` and `signoff/pending`. Some 34,000 markers a run, in 13 or 14
   rules that stock blocks break too, were not judged.
 - LVS traced the GDS's metal and vias to the cells' pins, since the kit has
   no LVS deck, and extracted no device. The register files have no layout in
@@ -222,16 +232,22 @@ the RTL assertions in force, the model's rebuild of the coefficient package
 and the test cases, the flow through detailed placement with the scan chains
 stitched, the equivalence proof of that netlist against the RTL, the early
 sign-off on the placed layout, the floorplan check, the design, bench,
-coverage and mutant checks of the patched copy, and the lock, design and
-bench checks of the grade at 800 ps. `make signoff` rebuilds everything from
-a clean checkout to GDS and the hand-off views of release 1.0, applies the
-change and builds the views of release 1.1, builds the grade and its views,
-then runs for each release the whole sign-off, the project's own checks and
-the clock report at SS, TT and FF (`make own_checks`, `make clock_report`,
-`make patch_own_checks`, `make patch_clock_report`, `make grade_own_checks`,
-`make grade_clock_report`). `make patch_drc` and `make grade_drc` draw
-further DRC windows of the patched block and of the grade, and `make
-grade_paths` classes the grade's worst setup paths at a stage. The views, their files and their targets
+coverage and mutant checks of the patched copy, the lock, design and bench
+checks of the grade at 800 ps, and the compact block through detailed
+placement with its floorplan check and the equivalence proof of its placed
+netlist. `make signoff` rebuilds everything from a clean checkout to GDS and
+the hand-off views of release 1.0, applies the change and builds the views of
+release 1.1, builds the grade and the compact block with their views, then
+runs for each level the whole sign-off, the project's own checks and the
+clock report at SS, TT and FF (`make own_checks`, `make clock_report` and
+their `patch_`, `grade_` and `compact_` forms), and for the compact block
+also its floorplan check, `make compact_eq` and `make compact_lef_compare`.
+Each level runs as its own target (`signoff_chn`, `signoff_chn-eco`,
+`signoff_chn_1250`, `signoff_chn_compact`), so `make -j 2` runs two side by
+side, and the last lines name each level's verdict. `make patch_drc`, `make
+grade_drc` and `make compact_drc` draw further DRC windows, and `make
+grade_paths` and `make compact_paths` class the worst setup paths at a
+stage. The views, their files and their targets
 are listed in the integration notes (`doc/integration.rst`, section 8).
 
 The sign-off command `signoff` must be installed on the machine. The tools of
