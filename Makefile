@@ -213,10 +213,13 @@ signoff_chn: gds views
 signoff_chn-eco: patch_gds patch_views
 	$(call signoff_level,chn-eco,$(TOP)_eco,patch_own_checks patch_clock_report)
 
-signoff_$(GRADE): grade_gds grade_views
+# The grade and the compact block hold their ports to release 1.1's routed
+# block, and the compact block's abstract is compared with release 1.1's, so
+# their levels wait for those files.
+signoff_$(GRADE): grade_gds grade_views $(PATCH_FINAL_DIR)/$(TOP).def
 	$(call signoff_level,$(GRADE),$(GRADE),grade_own_checks grade_clock_report)
 
-signoff_$(COMPACT): compact_gds compact_views
+signoff_$(COMPACT): compact_gds compact_views patch_views $(PATCH_FINAL_DIR)/$(TOP).def
 	$(call signoff_level,$(COMPACT),$(COMPACT),compact_own_checks compact_clock_report check_floorplan_compact compact_eq compact_lef_compare)
 
 signoff: $(SIGNOFF_LEVELS:%=signoff_%)

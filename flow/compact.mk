@@ -105,7 +105,10 @@ compact_eq: compact_place
 # release 1.1's; the outline and pin positions differ by design.
 .PHONY: compact_lef_compare
 
-compact_lef_compare: compact_views patch_views
+# The abstract of release 1.1 comes from make patch_views, which the level
+# of release 1.1 may be running beside this one.
+compact_lef_compare: compact_views
+	@test -f $(PATCH_VIEW_DIR)/$(TOP).lef || { echo "FAIL lef_compare: no abstract of release 1.1, make patch_views first"; exit 1; }
 	@mkdir -p $(COMPACT_CHECK_DIR)
 	python3 flow/lef_compare.py --before $(PATCH_VIEW_DIR)/$(TOP).lef --after $(COMPACT_VIEW_DIR)/$(TOP).lef \
 	  --output $(COMPACT_CHECK_DIR)/lef_compare.rpt

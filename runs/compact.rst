@@ -52,44 +52,53 @@ filled 65.5% of the core (own check ``utilization``), and routing 67.8%.
 ============
 
 The regions keep the released order (specification, sections 8.2 and 13.2).
-Two floorplans were set up, and the second was placed, routed and kept.
+Two floorplans were set up, and the second was routed and kept.
 
 The first, as the plan first stood, sized the channel with its halos and
 hold strips over the full core height and took densities of 0.74 in the
 channel and 0.76 in the back end. The review (C1) showed that the placer
-fills a fence net of its keep-outs, and the FFT fence then held 1,645 um2 of
-cells in 2,072 um2, 79.4%, above the placement density of 0.78, while the
-channel was in truth filled to 66%. It was not placed.
+fills a fence net of its keep-outs, so that the FFT fence held 1,645 um2 of
+cells at 79%, above the placement density of 0.78, while the channel was in
+truth filled to 66%. The second sizes the channel from its free area,
+34.3 um instead of 37.4 um, and gives the back end the 3.1 um and a density
+of 0.73. The floorplan report now gives each fence's fill net of its
+keep-outs. Both were placed and globally routed, the first after the second
+had been kept, from a copy of the stage scripts whose compact settings had
+``channel_free_area 0`` and ``back_end_density 0.76``. The table gives
+their figures at placement and at global route, with ideal clocks, and the
+drop estimate of the flow's own grid analysis at placement.
 
-The kept floorplan sizes the channel from its free area, 34.3 um instead of
-37.4 um, and gives the back end the 3.1 um and a density of 0.73. The
-floorplan report now gives each fence's fill net of its keep-outs: 74.1% in
-the channel, 73.8% in the FFT and 72.9% in the back end. The table gives its
-figures at placement and at the global route that judges it, both with ideal
-clocks, the drop estimate of the flow's own grid analysis at placement, and
-the figures after the tree.
+======================================  ==================  ==================
+Figure                                  First plan          Kept floorplan
+======================================  ==================  ==================
+Net fill: channel, FFT, back end        66.0, 78.8, 75.8%   74.1, 73.8, 72.9%
+Placer on the FFT fence                 GPL-0302, 79.4%     no warning
+                                        above 0.78
+Setup at SS, placement (TNS)            +53.7 ps (0)        +32.4 ps (0)
+Setup at SS, global route (TNS)         +48.6 ps (0)        +29.4 ps (0)
+Cells at placement                      47,987              47,911
+SLVT at placement                       21.8%               16.0%
+Utilization at placement                66%                 65.5%
+Global route, over adjusted capacity    77 tracks on 74     104 tracks on 103
+                                        edges               edges
+Tightest area                           108% at (31.9,      117% at (17.1,
+                                        77.5), 0.7% of the  49.0), 2.0% of the
+                                        die over 100%       die over 100%
+Drop estimate, VDD / VSS                1.44% / 2.24%       1.73% / 1.82%
+======================================  ==================  ==================
 
-======================================  ==============================
-Figure                                  Kept floorplan
-======================================  ==============================
-Setup at SS, placement (TNS)            +32.4 ps (0)
-Setup at SS, global route (TNS)         +29.4 ps (0)
-Cells at placement                      47,911
-SLVT at placement                       16.0%
-Utilization at placement                65.5%
-Global route overflow                   0, 104 tracks over the adjusted
-                                        capacity on 103 edges, all with
-                                        free tracks
-Tightest area                           117% at (17.1, 49.0) um, 2.0% of
-                                        the die over 100%
-Drop estimate at placement, VDD / VSS   1.73% / 1.82% (release 1.0:
-                                        2.73% / 1.98%)
-Setup at SS after the tree (hold, FF)   +19.7 ps (+7.8 ps)
-======================================  ==============================
+Neither routed globally with real overflow: every edge over the adjusted
+capacity still had free tracks. The first plan's slack came with 5.8 points
+more SLVT, which repair spent on its crowded FFT fence, and with the placer's
+warning that the fence could not be spread to the target density. The kept
+floorplan fills its three large fences alike, leaves 13 points of SLVT under
+the limit of 32% after routing, and met every target at sign-off, so the first
+plan was not routed. After the tree the kept floorplan had +19.7 ps of setup
+slack at SS and +7.8 ps of hold slack at FF.
 
 The flow's drop estimate takes the SS supply and its own sources, and read
-1.0 points above the sign-off for release 1.0; it served only to compare the
-two grids. The congestion map shows the memories as the only hot spots, and
+1.1 points above the sign-off for release 1.0 on ``VDD``; it served only to
+compare floorplans. The congestion map shows the memories as the only hot spots, and
 the density map an even fill of the channel and of the FFT and back end.
 The tightest area lies at the west edge of the west bank column, where the
 row bus and the ring climb from the west strip to M5 and M6 to cross it.

@@ -52,3 +52,4 @@ compact_place,10,detailed placement of chn_compact (kept floorplan),47911,8911,8
 compact_route_global,10,global route of chn_compact before the tree,47911,8911,8923,29.4,0,,0,,compact
 compact_route,10,routed chn_compact with the ECO stage (flow timing),51521,8911,7894.9,17.6,0,9.0,0,0,compact
 signoff_compact,10,whole sign-off of chn_compact (--record),51521,8911,7894.9,23.4,0,6.9,0,0,compact
+compact_first_plan,10,global route of chn_compact as first planned (not routed further),47987,8911,8935,48.6,0,,0,,compact
