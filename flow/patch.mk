@@ -163,12 +163,12 @@ check_design_patch: $(PATCH_DESIGN)
 # report lists which windows have been judged against those that hold a cell,
 # fill cell or net that the patch changed. Past seed 26 only the draws that
 # reached a changed window not judged before are listed.
-PATCH_DRC_SEEDS ?= $(shell seq 1 26) 42 47 90
+PATCH_DRC_SEEDS ?= $(shell seq 1 26) 42 47 90 169
 PATCH_DRC_RUNS  := $(PATCH_DRC_SEEDS:%=$(BUILD)/signoff/$(TOP)-eco-drc%/report.json)
 PATCH_CELL_LEFS := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                    $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 
-.PHONY: patch_drc
+.PHONY: patch_drc patch_drc_screen
 
 # The stream carries its date, so a run follows the layout's content instead.
 $(BUILD)/signoff/$(TOP)-eco-drc%/report.json: $(call stamps,$(PATCH_FINAL_DIR)/$(TOP).def flow/gds.py) | $(PATCH_FINAL_DIR)/$(TOP).gds
@@ -187,6 +187,30 @@ $(PATCH_DIR)/drc_windows.rpt: $(PATCH_DRC_RUNS) $(call stamps,flow/patch_windows
 	$(call drc_windows,$(FINAL_DIR)/$(TOP).def,$(PATCH_FINAL_DIR)/$(TOP).def,$(TOP)-eco,$(PATCH_DRC_SEEDS),$@)
 
 patch_drc: $(PATCH_DIR)/drc_windows.rpt
+
+# Screening starts a draw, reads its cut windows and stops it unless it
+# reaches a window that the report still lists. A draw that does is kept and
+# runs to its end, and its seed is then added to the list above by hand. The
+# screening takes DRC_SCREEN_DRAWS times THREADS. Seeds 27 to 170 have been
+# screened (those to 101 before this rule), and 42, 47, 90 and 169 were kept.
+PATCH_SCREEN_SEEDS ?= 171-1000
+DRC_SCREEN_DRAWS   ?= 2
+DRC_SCREEN_MINUTES ?= 240
+
+# The report rule fails while a changed window is not judged, and make then
+# deletes its report, so the screening counts the listed draws in a report
+# of its own and goes on when that report is written.
+# $(call drc_screen,CONFIG,BEFORE_DEF,AFTER_DEF,NAME,LISTED_SEEDS,SCREEN_SEEDS,FOLDER)
+define drc_screen
+	rm -f $(7)/drc_screen.rpt
+	$(call drc_windows,$(2),$(3),$(4),$(5),$(7)/drc_screen.rpt) || test -s $(7)/drc_screen.rpt
+	$(PYTHON_EXE) flow/drc_screen.py screen --config $(1) --def $(3) --report $(7)/drc_screen.rpt \
+	  --out $(BUILD)/signoff/$(4)-drc --seeds $(6) --draws $(DRC_SCREEN_DRAWS) --threads $(THREADS) \
+	  --minutes $(DRC_SCREEN_MINUTES) --log $(7)/drc_screen.log
+endef
+
+patch_drc_screen: $(PATCH_DRC_RUNS) $(PATCH_FINAL_DIR)/$(TOP).gds
+	$(call drc_screen,signoff/$(TOP)_eco.toml,$(FINAL_DIR)/$(TOP).def,$(PATCH_FINAL_DIR)/$(TOP).def,$(TOP)-eco,$(PATCH_DRC_SEEDS),$(PATCH_SCREEN_SEEDS),$(PATCH_DIR))
 
 # ----------------------------------------------------------------------------
 # Pictures

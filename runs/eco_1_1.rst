@@ -279,6 +279,18 @@ changed windows and 171 of the 176 have been judged. The one left is column 0
 of line 0, the south-west corner, which holds redrawn wires to the clock and
 reset pins and few other shapes, so the weighted draw seldom takes it.
 
+Later the screening became a make rule, ``make patch_drc_screen`` with
+``flow/drc_screen.py``: it starts a draw, reads its 36 cut windows, stops it
+unless it reaches a window that the report still lists, and logs each
+decision. The script was seen to give, for every one of the 31 draws then in
+the report, the same judged, new and running counts as the report, and to
+fail on a draw folder with a window file missing, with one too many, with
+two files on one window and on an empty folder. Seeds 102 to 170 were
+screened, and seed 169 reached the corner window and ran to its end,
+passing. With 31 draws (seeds 0 to 26, 42, 47, 90 and 169) all 116 changed
+windows are judged, 172 of the 176 in all, and ``eco_drc_windows`` left
+``signoff/pending``.
+
 8 What Failed on the Way
 ========================
 

@@ -300,6 +300,17 @@ them. They stay open as
 ``grade_drc_windows`` in ``signoff/pending``, and the report fails until
 every window is judged.
 
+Further draws were screened by ``make grade_drc_screen`` (``flow/drc_screen.py``,
+as for the patch, record of release 1.1, section 7): seeds 27 to 84, 169 to
+173 and 300 to 307. Seeds 28, 34, 38, 41, 42, 169 and 305 each reached one
+window still listed and ran to their end, passing (seed 36 also ran to its
+end and passed, but reached only a window that seed 28 had judged, so it is
+not listed). With 32 draws 174 of the 176 windows are judged. The two left
+are columns 0 of lines 1 and 9, on the west edge, which none of the 71
+screened seeds reached; in the 55 draws that ran to their end a window of
+column 0 was taken at most once. ``grade_drc_windows`` stays in
+``signoff/pending`` with those figures.
+
 8 Releases 1.0 and 1.1
 ======================
 
