@@ -316,3 +316,69 @@ build, 1.0 and the grade from their floorplans on and 1.1 by its patch
 stage, and their routed DEFs came out byte for byte the references
 kept from before (SHA-256 ``2e50c929db99``, ``2585a3b73057`` and
 ``c2813d618ab5``).
+
+9 DRC Windows
+=============
+
+The compact die has 150 windows of about 10 um, and each sign-off run judges
+36 of them. The block is laid out anew, so every window holds a new cell or
+wire and every one is to be judged. Draws with seeds 1 to 8 ran to their end
+(``make compact_drc``), each passing with no marker beyond the rules that
+stock blocks break, and after them 125 of the 150 windows were judged.
+
+.. code-block:: text
+
+   seed      judged   new  judged so far  changed judged
+   0             36    36             36              36
+   1             36    27             63              63
+   2             36    15             78              78
+   3             36    16             94              94
+   4             36    10            104             104
+   5             36     5            109             109
+   6             36     5            114             114
+   7             36     5            119             119
+   8             36     6            125             125
+
+The draws then added five or six windows each, so the rest were screened
+(``make compact_drc_screen``, as for release 1.1). ``compact_drc_windows`` in
+``signoff/pending`` gives the windows still not judged.
+
+10 Release Run
+==============
+
+Release 1.3 is commit ``37c054a``. A clean clone of it beside the locked
+limits, with empty home and build folders, ran ``make -j 2 THREADS=6
+signoff``, two levels side by side at six threads each. It rebuilt releases
+1.0, 1.1 and 1.2 and the compact block to GDS and their views and signed off
+all four: SIGNOFF PASS for ``chn`` (29 checks), ``chn-eco`` (31),
+``chn_1250`` (30) and ``chn_compact`` (30), each with the record check 17
+of 17, the
+ten own checks and the clock report at SS, TT and FF on each database, and
+for the compact block its floorplan check (18 passed), the equivalence proof
+of its placed netlist and the comparison of its abstract with release 1.1's.
+The lock check compared the clone with the locked folder beside it and
+passed in all four. ``make signoff`` took 5,910 s (98.5 minutes) and exited
+0. Then ``signoff run signoff/chn_compact.toml --release`` on that build
+(8 threads, 1,656 s) ended in SIGNOFF PASS with 30 checks passed, and of its
+99 figures only the RTL simulation time differed from those of
+``signoff_compact``.
+
+.. code-block:: text
+
+   level chn passed
+   level chn-eco passed
+   level chn_1250 passed
+   level chn_compact passed
+   SIGNOFF PASS chn_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The four routed DEFs and every view (LEF, netlist, SPEF at three corners,
+SDC of both modes, Liberty at three corners) are byte for byte those of the
+working build, and the DEFs of releases 1.0, 1.1 and 1.2 are those of their
+own release runs. Of the figures of each sign-off only the RTL simulation's
+run time differed from the working build's runs.
+
+A first release run of commit ``5cde4bc`` with ``make -j 2`` failed: the
+grade's and the compact block's sign-offs started before release 1.1's
+routed DEF, the start of their frozen tables, had been built, and both failed
+``frozen`` with no file to read. Their levels now wait for that DEF, and the
+compact block's also for release 1.1's abstract.

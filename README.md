@@ -36,16 +36,18 @@ placed and routed anew in the same outline, is pictured in
 
 ## Targets and results
 
-The figures of release 1.1 and of the grade come from the release run
-`release_1_2` (`runs/grade_1250.rst`, section 9): `make signoff` from a clean
-checkout of commit `710391d` beside the locked limits, with empty home and
-build folders, followed by `signoff run signoff/chn_1250.toml --release`.
-Those of the compact block come from its whole sign-off `signoff_compact`
-(`runs/compact.rst`, section 6), which wrote the record of `chn_compact` in
-`runs/signoff.csv`, with its own checks and clock report on the same
-database. The RTL is the frozen one of commit `c28309d` with the patch
-`eco/rtl.patch` in all three. Figures that touch the register files rest on
-their typical-only Liberty view and are estimates.
+The figures below come from the release run `release_1_3`
+(`runs/compact.rst`, section 10): `make -j 2 THREADS=6 signoff` from a clean
+checkout of commit `37c054a` beside the locked limits, with empty home and
+build folders, which rebuilt releases 1.0, 1.1 and 1.2 and the compact block
+to GDS and signed off all four levels, with the project's own checks and the
+clock report on every database, followed by `signoff run
+signoff/chn_compact.toml --release` on that build. Every figure equals that
+of the runs named in the records (`signoff_compact` for the compact block,
+`release_1_2` for release 1.1 and the grade) but the RTL simulation time.
+The RTL is the frozen one of commit `c28309d` with the patch `eco/rtl.patch`
+in all three. Figures that touch the register files rest on their
+typical-only Liberty view and are estimates.
 
 | Target | Limit | Release 1.1 | Grade (release 1.2) | Compact (release 1.3) | Source |
 |---|---|---|---|---|---|
@@ -92,10 +94,11 @@ the compact block is 146.016 x 97.200 um (14,193 um2) with a core of
 | 1.0 | `d1f8540` | `release_1_0` | SIGNOFF PASS with `--release` (28 checks passed), nine own checks and the clock report passed |
 | 1.1 | `865edae` | `release_1_1` | SIGNOFF PASS with `--release` (30 checks passed), release 1.0 rebuilt and passed in the same run, ten own checks and the clock report passed on both databases |
 | 1.2 | `710391d` | `release_1_2` | SIGNOFF PASS with `--release` (30 checks passed, frozen 4 of 4, goals 2 of 2), releases 1.0 and 1.1 rebuilt and passed in the same run, ten own checks and the clock report passed on all three databases |
-| 1.3 | candidate | `signoff_compact` | SIGNOFF PASS with `--record` (29 checks passed, frozen 2 of 2, goals 2 of 2), ten own checks, the clock report, the floorplan check, the equivalence proof and the abstract comparison passed; the release run from a clean clone is still to come |
+| 1.3 | `37c054a` | `release_1_3` | SIGNOFF PASS with `--release` (30 checks passed, frozen 2 of 2, goals 2 of 2), releases 1.0, 1.1 and 1.2 rebuilt and passed in the same run, ten own checks and the clock report passed on all four databases, and the compact block's floorplan check, equivalence proof and abstract comparison |
 
 Every `make signoff` builds and signs off all four levels, each in its own
-folder. `make -j 2 THREADS=6 signoff` runs two levels side by side.
+folder. `make -j 2 THREADS=6 signoff` runs two levels side by side at six
+threads each and took 98.5 minutes in the release run.
 
 | Release | Build | Folder | Sign-off |
 |---|---|---|---|
@@ -116,30 +119,26 @@ documents of that release.
 
 ## Status
 
-The compact block is signed off at the figures above, in the working build
-at commit `710c682`: the whole sign-off under `signoff/chn_compact.toml`,
-with the locked limits of `chn_compact` and a frozen table that holds ports
-and pin order to the routed block of release 1.1, ended in SIGNOFF PASS (29
-checks passed, frozen 2 of 2, goals 2 of 2) and wrote its record, and the
-ten own checks, the clock report at SS, TT and FF, the floorplan check with
-its spare groups, the equivalence proof of the placed netlist and the
-comparison of the abstract with release 1.1's all passed. It closed at the
-first placed floorplan, with every fence filled to 73% or 74% net of its
-keep-outs, the memory grid's M5 stripes at twice release 1.1's density, and
-the worst setup paths all logic depth in the arithmetic
-(`runs/compact.rst`). Its release run from a clean clone has not been made
-yet.
+All four levels are signed off at the figures above. In the release run
+`release_1_3` the whole sign-offs of `chn` (29 checks), `chn-eco` (31),
+`chn_1250` (30) and `chn_compact` (30) ended in SIGNOFF PASS with the record
+check 17 of 17 in each, `signoff run signoff/chn_compact.toml --release`
+passed as well, and the ten own checks and the clock report at SS, TT and FF
+passed on every database. The compact block's sign-off holds its ports and
+pin order to the routed block of release 1.1 and its outline to 14,300 um2,
+and its floorplan check with the 60 spare groups, the equivalence proof of
+its placed netlist and the comparison of its abstract with release 1.1's
+passed too. Releases 1.0, 1.1 and 1.2 were rebuilt to the same DEFs and views
+as in their release runs, byte for byte, and the grade's abstract is still
+release 1.1's. The lock check compared the clean checkout with the locked
+folder beside it and passed in all four.
 
-The grade and release 1.1 are signed off at the figures above, from the
-release run `release_1_2`. There the whole sign-off of the grade ended in
-SIGNOFF PASS (30 checks passed, frozen 4 of 4, goals 2 of 2, the record
-check 17 of 17), both from `make signoff` and with `--release`, and all ten
-of the project's own checks and the clock report passed on the grade's
-database. The grade's LEF abstract is release 1.1's, byte for byte, and
-releases 1.0 and 1.1 were rebuilt to the same DEFs and views as in their
-release run `release_1_1` and passed their sign-offs (29 and 31 checks).
-After the compact block's changes to the flow, releases 1.0, 1.1 and 1.2
-were rebuilt again to the same routed DEFs, byte for byte.
+The compact block closed at the first placed floorplan, with every fence
+filled to 73% or 74% net of its keep-outs, the memory grid's M5 stripes at
+twice release 1.1's density, and the worst setup paths all logic depth in
+the arithmetic (`runs/compact.rst`). The grade closed through synthesis at
+800 ps and the layout's repair, which moved the critical arithmetic cones to
+SLVT (`runs/grade_1250.rst`).
 
 Closed: every check of the sign-off command in both modes, for `chn`,
 `chn-eco`, `chn_1250` and `chn_compact`, the ten own checks and the clock
