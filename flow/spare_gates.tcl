@@ -186,8 +186,8 @@ global_connect
 # ----------------------------------------------------------------------------
 
 # A group inside a unit's fence joins that fence, or legalization would push
-# it out. Every spare is kept from repair and resizing. The clock tree stage
-# frees the flops for the tree builder alone.
+# it out. Every spare is kept from repair and resizing, and the tree builder
+# still takes the marked flops as sinks.
 set fences {}
 foreach region [$block getRegions] {
   foreach box [$region getBoundaries] {
