@@ -148,6 +148,11 @@ set spare_masters       {INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L BUFx2_ASAP7_75t_L N
 # block's back end put them. Its macros and regions follow its own netlist.
 # At 800 ps the FFT delay memory drew its supply through the memory grid's
 # M5 stripes with 1.95% of drop, so the grade doubles them over every memory.
+#
+# The compact block fills 65% of a smaller core. Its fences are sized net of
+# the keep-outs beside the memory columns and packed to about 74%, under a
+# placement density of 0.78, and it doubles the memory grid's M5 stripes as
+# the grade does, since its cells draw a fifth more current per unit of area.
 set layout_config [expr {[info exists ::env(LAYOUT_CONFIG)] ? $::env(LAYOUT_CONFIG) : "chn"}]
 
 switch $layout_config {
