@@ -119,7 +119,7 @@ compact_lef_compare: compact_views
 
 # The compact block is laid out anew, so every window with a cell or a wire
 # counts, and the report lists those that no draw has judged.
-COMPACT_DRC_SEEDS ?= $(shell seq 1 8)
+COMPACT_DRC_SEEDS ?= $(shell seq 1 12)
 COMPACT_DRC_RUNS  := $(COMPACT_DRC_SEEDS:%=$(BUILD)/signoff/$(COMPACT)-drc%/report.json)
 
 .PHONY: compact_drc compact_drc_screen
@@ -148,7 +148,7 @@ compact_drc: compact_gds
 	@$(MAKE) --no-print-directory $(COMPACT_DIR)/drc_windows.rpt
 
 # Screening as for the patch, on a report of its own
-COMPACT_SCREEN_SEEDS ?= 9-1000
+COMPACT_SCREEN_SEEDS ?= 13-1000
 
 compact_drc_screen: $(COMPACT_DRC_RUNS) $(COMPACT_FINAL_DIR)/$(TOP).gds
 	rm -f $(COMPACT_DIR)/drc_screen.rpt

@@ -340,8 +340,27 @@ stock blocks break, and after them 125 of the 150 windows were judged.
    8             36     6            125             125
 
 The draws then added five or six windows each, so the rest were screened
-(``make compact_drc_screen``, as for release 1.1). ``compact_drc_windows`` in
-``signoff/pending`` gives the windows still not judged.
+(``make compact_drc_screen``, as for release 1.1, 25 minutes of starts).
+Seeds 9 to 12 each reached a window still listed and ran to their end,
+passing. After 13 draws 133 of the 150 windows are judged. The report was
+made by running the rule's command directly, since the working build's
+compact layout was then due to be rebuilt for two comment changes.
+
+.. code-block:: text
+
+   9             36     1            126             126
+   10            36     2            128             128
+   11            36     4            132             132
+   12            36     1            133             133
+
+   windows judged                        133 of 150
+   changed windows not judged             17
+
+Six of the 17 lie over the register files (four over the east bank column,
+one over the west column, one over the FFT memory), whose cells are empty in
+the GDS, four at the west edge (column 0, lines 0, 1, 8 and 9) and seven at
+scattered places. The weighted draw seldom picks such
+windows. They stand as ``compact_drc_windows`` in ``signoff/pending``.
 
 10 Release Run
 ==============

@@ -56,4 +56,5 @@ compact_first_plan,10,global route of chn_compact as first planned (not routed f
 eco_drc_screen,10,screened DRC draws of chn-eco (--only drc; seeds 102 to 170; 169 kept),,,,,,,,0,eco_1_1
 grade_drc_screen,10,screened DRC draws of chn_1250 (--only drc; seeds 27 to 84; 169 to 173; 300 to 307; 7 kept),,,,,,,,0,grade_1250
 compact_drc,10,DRC draws of chn_compact (--only drc; seeds 1 to 8),,,,,,,,0,compact
+compact_drc_screen,10,screened DRC draws of chn_compact (--only drc; seeds 9 to 12 kept),,,,,,,,0,compact
 release_1_3,10,whole sign-off of chn_compact (--release),51521,8911,7894.9,23.4,0,6.9,0,0,compact
