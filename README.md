@@ -143,9 +143,9 @@ SLVT (`runs/grade_1250.rst`).
 Closed: every check of the sign-off command in both modes, for `chn`,
 `chn-eco`, `chn_1250` and `chn_compact`, the ten own checks and the clock
 report on all four databases. Open: no check fails. `signoff/pending` lists
-the project's own items: the DRC windows that no draw has judged yet, of the
-release 1.1 change, of the grade and of the compact block (each with its
-figures there). The locked limits give
+the project's own items: the DRC windows that no draw has judged yet, 2 of
+the grade's 176 and 17 of the compact block's 150, every draw passing. All
+116 windows that the release 1.1 change touched are judged. The locked limits give
 the planned size as 104,000 cells, which their comment calls a ceiling for
 synthesis settings, twice the requirements' plan of about 52,000. The size
 check allows 1.5 times that setting, so it does not hold the block near its
