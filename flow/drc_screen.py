@@ -10,13 +10,12 @@ import os
 import re
 import shutil
 import signal
-import statistics
 import subprocess
 import sys
 import time
 from pathlib import Path
 
-import klayout.db as db
+from patch_files import cut_centre
 
 parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest="command", required=True)
@@ -80,22 +79,8 @@ def window_at(x, y):
 # Windows of a draw
 # ----------------------------------------------------------------------------
 
-# A cut holds every shape near its window whole, so the window is placed at
-# the median centre of the short shapes, as patch_windows.py places it.
 def window_of(path):
-    layout = db.Layout()
-    layout.read(str(path))
-    xs, ys = [], []
-    for cell in layout.each_cell():
-        for index in layout.layer_indexes():
-            for shape in cell.shapes(index).each():
-                box = shape.dbbox()
-                if box.width() < 2.0 and box.height() < 2.0:
-                    xs.append(box.center().x)
-                    ys.append(box.center().y)
-    if not xs:
-        raise SystemExit(f"{path} holds no shape")
-    return window_at(statistics.median(xs), statistics.median(ys))
+    return window_at(*cut_centre(path))
 
 
 def draw_windows(folder):

@@ -1,8 +1,9 @@
 # ============================================================================
-# patch_files.py: cell sizes and placed layouts read from LEF and DEF
+# patch_files.py: LEF, DEF and DRC cut files read for the patch
 # ============================================================================
 
 import re
+import statistics
 import sys
 from pathlib import Path
 
@@ -54,3 +55,26 @@ def read_def(path):
     if units is None or die is None:
         sys.exit(f"{path}: no units or die area")
     return units, die, cells, nets
+
+
+def cut_centre(path):
+    """(x, y) in um where a DRC cut file's window lies.
+
+    A cut holds every shape near its window whole, so the window is found at
+    the median centre of its short shapes, which cell shapes dominate.
+    """
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(str(path))
+    xs, ys = [], []
+    for cell in layout.each_cell():
+        for index in layout.layer_indexes():
+            for shape in cell.shapes(index).each():
+                box = shape.dbbox()
+                if box.width() < 2.0 and box.height() < 2.0:
+                    xs.append(box.center().x)
+                    ys.append(box.center().y)
+    if not xs:
+        sys.exit(f"{path} holds no shape")
+    return statistics.median(xs), statistics.median(ys)

@@ -6,13 +6,10 @@
 import argparse
 import math
 import re
-import statistics
 import sys
 from pathlib import Path
 
-import klayout.db as db
-
-from patch_files import read_def, read_sizes
+from patch_files import cut_centre, read_def, read_sizes
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--before", help="DEF of the released block; without it every cell and net is new")
@@ -99,8 +96,6 @@ for name in changed_nets:
 # Windows judged by each DRC run
 # ----------------------------------------------------------------------------
 
-# Each window's cut holds every shape near it whole, so the window is found
-# at the median centre of its shapes, which short cell shapes dominate.
 judged = {}
 for run in arguments.run:
     seed, folder = run.split("=", 1)
@@ -109,20 +104,8 @@ for run in arguments.run:
         sys.exit(f"{folder}/drc holds no window")
     found = set()
     for path in files:
-        layout = db.Layout()
-        layout.read(str(path))
-        xs, ys = [], []
-        for cell in layout.each_cell():
-            for index in layout.layer_indexes():
-                for shape in cell.shapes(index).each():
-                    box = shape.dbbox()
-                    if box.width() < 2.0 and box.height() < 2.0:
-                        xs.append(box.center().x)
-                        ys.append(box.center().y)
-        if not xs:
-            sys.exit(f"{path} holds no shape")
-        window = windows_of(statistics.median(xs), statistics.median(ys), statistics.median(xs), statistics.median(ys))
-        found |= window
+        x, y = cut_centre(path)
+        found |= windows_of(x, y, x, y)
     if len(found) != len(files):
         sys.exit(f"{folder}: {len(files)} window files map to {len(found)} windows")
     judged[seed] = found
