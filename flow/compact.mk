@@ -132,17 +132,8 @@ endif
 $(BUILD)/signoff/$(COMPACT)-drc%/report.json: $(call stamps,$(COMPACT_FINAL_DIR)/$(TOP).def flow/gds.py) | $(COMPACT_FINAL_DIR)/$(TOP).gds
 	signoff run signoff/$(COMPACT).toml --only drc --seed $* -j $(THREADS) --out $(@D)
 
-# $(call compact_windows,REPORT)
-define compact_windows
-	$(PYTHON_EXE) flow/patch_windows.py --after $(COMPACT_FINAL_DIR)/$(TOP).def \
-	  $(addprefix --lef ,$(PATCH_CELL_LEFS)) \
-	  $(if $(wildcard $(BUILD)/signoff/$(COMPACT)/drc),--run 0=$(BUILD)/signoff/$(COMPACT)) \
-	  $(foreach seed,$(COMPACT_DRC_SEEDS),--run $(seed)=$(BUILD)/signoff/$(COMPACT)-drc$(seed)) \
-	  --output $(1)
-endef
-
 $(COMPACT_DIR)/drc_windows.rpt: $(COMPACT_DRC_RUNS) $(call stamps,flow/patch_windows.py flow/patch_files.py $(COMPACT_FINAL_DIR)/$(TOP).def)
-	$(call compact_windows,$@)
+	$(call drc_windows,,$(COMPACT_FINAL_DIR)/$(TOP).def,$(COMPACT),$(COMPACT_DRC_SEEDS),$@)
 
 compact_drc: compact_gds
 	@$(MAKE) --no-print-directory $(COMPACT_DIR)/drc_windows.rpt
@@ -151,8 +142,4 @@ compact_drc: compact_gds
 COMPACT_SCREEN_SEEDS ?= 13-1000
 
 compact_drc_screen: $(COMPACT_DRC_RUNS) $(COMPACT_FINAL_DIR)/$(TOP).gds
-	rm -f $(COMPACT_DIR)/drc_screen.rpt
-	$(call compact_windows,$(COMPACT_DIR)/drc_screen.rpt) || test -s $(COMPACT_DIR)/drc_screen.rpt
-	$(PYTHON_EXE) flow/drc_screen.py screen --config signoff/$(COMPACT).toml --def $(COMPACT_FINAL_DIR)/$(TOP).def \
-	  --report $(COMPACT_DIR)/drc_screen.rpt --out $(BUILD)/signoff/$(COMPACT)-drc --seeds $(COMPACT_SCREEN_SEEDS) \
-	  --draws $(DRC_SCREEN_DRAWS) --threads $(THREADS) --minutes $(DRC_SCREEN_MINUTES) --log $(COMPACT_DIR)/drc_screen.log
+	$(call drc_screen,signoff/$(COMPACT).toml,,$(COMPACT_FINAL_DIR)/$(TOP).def,$(COMPACT),$(COMPACT_DRC_SEEDS),$(COMPACT_SCREEN_SEEDS),$(COMPACT_DIR))

@@ -175,8 +175,9 @@ $(BUILD)/signoff/$(TOP)-eco-drc%/report.json: $(call stamps,$(PATCH_FINAL_DIR)/$
 	signoff run signoff/$(TOP)_eco.toml --only drc --seed $* -j $(THREADS) --out $(@D)
 
 # $(call drc_windows,BEFORE_DEF,AFTER_DEF,NAME,SEEDS,REPORT)
+# A block laid out anew gives no BEFORE_DEF, and every window then counts.
 define drc_windows
-	$(PYTHON_EXE) flow/patch_windows.py --before $(1) --after $(2) \
+	$(PYTHON_EXE) flow/patch_windows.py $(if $(1),--before $(1)) --after $(2) \
 	  $(addprefix --lef ,$(PATCH_CELL_LEFS)) \
 	  $(if $(wildcard $(BUILD)/signoff/$(3)/drc),--run 0=$(BUILD)/signoff/$(3)) \
 	  $(foreach seed,$(4),--run $(seed)=$(BUILD)/signoff/$(3)-drc$(seed)) \
