@@ -69,6 +69,10 @@ EQ_LIBS = $(foreach vt,LVT SLVT RVT, \
 
 EQ_BUDGET_S = 1200
 
+# The proof's report counts the instances it left out, and this script sorts
+# them by kind against the netlist.
+EQ_DROPPED = python3 tools/eq_dropped.py
+
 # $(call prove_equal,TOP,RTL_FILES,NETLIST,HINTS,FOLDER)
 #
 # The checker refuses paths through links and inputs in its working folder,
