@@ -14,7 +14,7 @@ COMPACT_CHECK_DIR   := $(COMPACT_DIR)/checks
 COMPACT_NETLIST     := $(PATCH_SYNTH_DIR)/$(TOP).v
 
 .PHONY: compact_place compact_route_global compact_final compact_gds compact_views compact_own_checks \
-        compact_clock_report compact_paths compact_picture compact_maps check_floorplan_compact
+        compact_clock_report compact_paths compact_picture compact_maps floorplan_picture check_floorplan_compact
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -44,6 +44,17 @@ compact_picture: compact_final
 # Density and congestion maps of the placed block
 compact_maps: compact_place
 	@$(call compact_make,$(COMPACT_LAYOUT_DIR)/place_detail.png)
+
+# Floorplan of a block's DEF, cells shaded by unit
+FLOORPLAN_DEF     ?= $(COMPACT_FINAL_DIR)/$(TOP).def
+FLOORPLAN_PICTURE ?= $(patsubst %.def,%_floorplan.png,$(FLOORPLAN_DEF))
+
+# The rule draws whatever DEF is there and never asks for its layout, so that
+# a picture cannot start a rebuild.
+floorplan_picture:
+	@test -f $(FLOORPLAN_DEF) || { echo "$(FLOORPLAN_DEF) is missing"; exit 1; }
+	$(PYTHON_EXE) flow/floorplan_picture.py --def $(FLOORPLAN_DEF) --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(addprefix --lef ,$(PATCH_CELL_LEFS)) --width 900 --output $(FLOORPLAN_PICTURE)
 
 # Worst setup paths of a stage at SS, by unit and cause
 COMPACT_PATH_STAGE ?= place_detail
@@ -96,6 +107,16 @@ $(COMPACT_DIR)/eq/equivalent: $(call stamps,$(COMPACT_EQ_NETLIST) $(PATCH_SYNTH_
 compact_eq: compact_place
 	@$(call compact_make,$(COMPACT_EQ_NETLIST))
 	@$(MAKE) --no-print-directory $(COMPACT_DIR)/eq/equivalent
+
+# Every instance that the proof dropped must be a spare, tap, fill or tie
+# cell, or shown to drive nothing. The rule reads the finished proof and never
+# starts one.
+.PHONY: compact_eq_dropped
+
+$(COMPACT_DIR)/eq/dropped.rpt: $(COMPACT_DIR)/eq/equivalent tools/eq_dropped.py
+	$(EQ_DROPPED) --report $(@D)/report.json --netlist $(@D)/in/netlist.v --output $@
+
+compact_eq_dropped: $(COMPACT_DIR)/eq/dropped.rpt
 
 # ----------------------------------------------------------------------------
 # Abstract against release 1.1
