@@ -215,8 +215,10 @@ steps can be interleaved.
 4. Wait for the commit to be applied. While it is pending, every write to the
    instance comes back with op 3 and changes nothing. The ring master repeats
    a write of a value it has just written (the ``LANE`` value, for example)
-   until it comes back with op 2. No register shows a pending commit, and reads
-   are executed as usual.
+   until it comes back with op 2. Reads are executed as usual. With release
+   1.4 the master can instead read ``STATUS`` until bit 1 reads 0, after
+   which the next write is accepted. In releases 1.0 to 1.3 no register shows
+   a pending commit.
 
 In traffic the core applies a commit at the next frame boundary, and the frame
 after that boundary is the first that uses the new settings (block
@@ -241,8 +243,11 @@ has passed, and every slot's loop and AGC start again.
 
 A read of ``STATUS`` (0x20) or of ``GAIN s`` (0x21 to 0x28) with hop count
 ``i`` returns the status of instance ``i`` in the data word, with op 2.
-``STATUS`` holds the lock flag of each slot (bits 15:8) and the sticky FIFO
-overflow flag (bit 0). The core renews the status at least every six
+``STATUS`` holds the lock flag of each slot (bits 15:8), the commit pending
+flag (bit 1, release 1.4) and the sticky FIFO overflow flag (bit 0). The
+pending flag is taken from the ring side's handshake at the read itself,
+not from the status crossing, so it never lags the refusal of writes. The
+core renews the status at least every six
 ``ring_clk`` cycles, except in the first 63 ``clk`` cycles after a core reset.
 The overflow flag is cleared by a core reset and by a commit whose ``COMMIT``
 write had bit 0 set. A read of a shadow register returns the value last

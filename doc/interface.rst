@@ -135,6 +135,12 @@ outside its fields read as 0. ``COMMIT`` reads back bit 0 of the last
 returned with op 2, unless a commit is pending, in which case every write is
 refused with op 3.
 
+From release 1.4, bit 1 of ``STATUS`` reads 1 while a commit is pending,
+over exactly the cycles in which a write is refused (block specification,
+section 7.5). A ring master can therefore poll ``STATUS`` after a ``COMMIT``
+write instead of retrying a write until it is accepted. In releases 1.0 to
+1.3 the bit reads 0.
+
 A commit takes 3 to 4 ``clk`` cycles from the synchronized request to the
 copy when no frame has left the FFT since the core reset or the last engine
 restart. Otherwise it waits for the next frame boundary, or for 1,024 ``clk``
@@ -173,6 +179,12 @@ address or resource.
      - Refused with op 3, like any other write.
    * - Read while a commit is pending
      - Executed. Reads are never refused.
+   * - ``STATUS`` read against a write's refusal
+     - A read whose data word is captured at a rising edge of ``ring_clk``
+       returns bit 1 set exactly when a write whose header was captured at
+       that edge is refused. A read in the packet after a ``COMMIT`` write
+       returns 1, and the first read after a ring reset returns 0. Across a
+       core reset the bit stays 1 while the request waits for the core.
    * - Commit against a core reset
      - The reset clears the acknowledgement. A request that is still high when
        the core leaves reset is applied at once, in the first cycle after the

@@ -341,13 +341,30 @@ def lock_flags(slots):
     return sum(int(slot.locked) << index for index, slot in enumerate(slots))
 
 
+STATUS = 0x20
+
+
+def status_word(locked, overflow, pending, release="1.1"):
+    """STATUS read value: lock flags, commit pending and overflow.
+
+    pending is the ring side's handshake state after the edge that captures
+    the read's data word. Releases before 1.4 read 0 in bit 1.
+    """
+    if release not in RELEASES:
+        raise ValueError(f"release {release} is none of {', '.join(RELEASES)}")
+    word = (locked & 0xFF) << 8 | int(bool(overflow))
+    if release == "1.4":
+        word |= int(bool(pending)) << 1
+    return word
+
+
 def apply_writes(registers, writes):
     for address, data in writes:
         if address in registers:
             registers[address] = data
 
 
-RELEASES = ("1.0", "1.1")
+RELEASES = ("1.0", "1.1", "1.4")
 
 
 def restarts(settings, active, slot, release):
