@@ -26,9 +26,15 @@ arguments = parser.parse_args()
 # ----------------------------------------------------------------------------
 
 def net_points(text):
-    """Every routed point of a net, with '*' standing for the last value."""
+    """Every routed point of a net, with '*' standing for the last value.
+
+    A patch's offsets (RECT) are relative to the point before them, and
+    the patch lies within a window of that point, so they are left out.
+    """
     points, last = [], (0, 0)
-    for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", text.split("+ ROUTED", 1)[-1] if "+ ROUTED" in text else ""):
+    wiring = text.split("+ ROUTED", 1)[-1] if "+ ROUTED" in text else ""
+    wiring = re.sub(r"RECT\s*\([^)]*\)", "", wiring)
+    for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", wiring):
         last = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))
         points.append(last)
     return points
