@@ -183,6 +183,7 @@ check_model:
 -include flow/patch.mk
 -include flow/grade.mk
 -include flow/compact.mk
+-include flow/fix.mk
 
 # -----------------------------------------------------------------------------
 # Sign-off of every level
@@ -192,7 +193,7 @@ check_model:
 # which read its power report, and the clock report at every corner. Levels
 # are independent apart from their inputs, so make -j 2 runs two side by side.
 # Every step runs even when one fails, and the last target reports each level.
-SIGNOFF_LEVELS := chn chn-eco $(GRADE) $(COMPACT)
+SIGNOFF_LEVELS := chn chn-eco $(GRADE) $(COMPACT) $(FIX)
 
 # $(call signoff_level,LEVEL,CONFIGURATION,CHECK TARGETS)
 define signoff_level
@@ -222,6 +223,11 @@ signoff_$(GRADE): grade_gds grade_views $(PATCH_FINAL_DIR)/$(TOP).def
 signoff_$(COMPACT): compact_gds compact_views patch_views $(PATCH_FINAL_DIR)/$(TOP).def
 	$(call signoff_level,$(COMPACT),$(COMPACT),compact_own_checks compact_clock_report check_floorplan_compact compact_eq compact_lef_compare)
 
+# The fix starts from release 1.3's routed block, and its abstract is compared
+# with release 1.3's.
+signoff_$(FIX): fix_gds fix_views compact_views $(COMPACT_FINAL_DIR)/$(TOP).def
+	$(call signoff_level,$(FIX),$(TOP)_compact_eco,fix_own_checks fix_clock_report check_floorplan_fix fix_lef_compare)
+
 signoff: $(SIGNOFF_LEVELS:%=signoff_%)
 	@failed=0; \
 	for level in $(SIGNOFF_LEVELS); do \
@@ -237,7 +243,7 @@ signoff: $(SIGNOFF_LEVELS:%=signoff_%)
 # Each check runs even when an earlier one fails, and the last line counts
 # them. The flow runs through detailed placement, with the chains stitched.
 CHECKS := check_design check_assertions check_model eq early check_floorplan check_design_patch check_design_grade \
-          check_floorplan_compact compact_eq
+          check_floorplan_compact compact_eq check_design_fix
 
 check:
 	@passed=0; failed=0; \

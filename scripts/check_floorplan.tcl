@@ -97,8 +97,16 @@ foreach inst [$block getInsts] {
   set used [expr {$used + [master_area $master]}]
 }
 set utilization [expr {100.0 * $used / (($core_ux - $core_lx) * ($core_uy - $core_ly))}]
-result utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-  [format "%.1f %% of the core, target %.0f %%" $utilization $utilization_target]
+
+# A fixed block keeps its start's placement, where the target was judged, and
+# its own figure includes the tree and repair cells of the routed start.
+set fixed_block [expr {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED)}]
+if {$fixed_block} {
+  puts [format "SKIP  %-22s %.1f %% of the routed core, judged on the start's placement" utilization $utilization]
+} else {
+  result utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+    [format "%.1f %% of the core, target %.0f %%" $utilization $utilization_target]
+}
 
 set unplaced 0
 foreach inst $cells {
@@ -519,6 +527,46 @@ foreach inst $cells {
   }
 }
 
+# A fixed block may use spare cells. A used cell has an input off the tie
+# net or a driven output, and its group no longer counts towards the reach.
+set used_cells {}
+set used_groups {}
+if {$fixed_block} {
+  dict for {group members} $groups {
+    set tie ""
+    foreach inst $members {
+      if {[[$inst getMaster] getName] eq $spare_tie} {
+        set tie [[$inst findITerm L] getNet]
+      }
+    }
+    foreach inst $members {
+      set used 0
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" || [[$inst getMaster] getName] eq $spare_tie} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] ? $net ne "NULL" : $net ne $tie} {
+          set used 1
+        }
+        if {$net ne "NULL"} {
+          lappend nets "[[$iterm getMTerm] getName]=[$net getName]"
+        }
+      }
+      if {$used} {
+        lappend used_cells [list [$inst getName] [[$inst getMaster] getName] $nets]
+        if {$group ni $used_groups} {
+          lappend used_groups $group
+        }
+      }
+    }
+  }
+  foreach cell $used_cells {
+    puts [format "      used %-20s %-22s %s" {*}[lrange $cell 0 1] [join [lindex $cell 2]]]
+  }
+}
+
 set expected [lsort [concat [list $spare_tie] $spare_masters]]
 set spare_faults {}
 set spare_area 0.0
@@ -527,6 +575,12 @@ dict for {group members} $groups {
   set masters [lsort [lmap inst $members {[$inst getMaster] getName}]]
   if {$masters ne $expected} {
     lappend spare_faults "group $group holds [llength $members] cells, not the list"
+    continue
+  }
+  if {$group in $used_groups} {
+    foreach inst $members {
+      set spare_area [expr {$spare_area + [master_area [$inst getMaster]]}]
+    }
     continue
   }
   set tie ""
@@ -586,7 +640,13 @@ if {[llength $centres] > 0} {
 # The planned count is the share in groups, rounded to the nearest whole
 # grid as square as the core, which grows until its cells' corners are within
 # reach of their centres.
-if {$spare_share > 0.0} {
+# The count and share were judged on the start's placement, and a routed
+# block's cell area includes its tree and repair cells.
+if {$spare_share > 0.0 && $fixed_block} {
+  if {[llength $centres] == 0} {
+    lappend spare_faults "no whole group"
+  }
+} elseif {$spare_share > 0.0} {
   set group_area [master_area [[ord::get_db] findMaster $spare_tie]]
   foreach name $spare_masters {
     set group_area [expr {$group_area + [master_area [[ord::get_db] findMaster $name]]}]
@@ -603,14 +663,14 @@ if {$spare_share > 0.0} {
       incr lines
     }
   }
-  if {[llength $centres] != $columns * $lines} {
-    lappend spare_faults "[llength $centres] complete groups against $columns x $lines planned"
+  if {[llength $centres] + [llength $used_groups] != $columns * $lines} {
+    lappend spare_faults "[llength $centres] whole and [llength $used_groups] used groups against $columns x $lines planned"
   }
   set target [expr {100.0 * $spare_share}]
   if {abs($share - $target) > 0.25 * $target} {
     lappend spare_faults [format "share %.2f %% against %.1f %%" $share $target]
   }
-  if {[llength $centres] == 0 || $farthest > $spare_reach} {
+  if {[llength $centres] == 0 || ($farthest > $spare_reach && !$fixed_block)} {
     lappend spare_faults [format "a point %.1f um from the nearest group" $farthest]
   }
 } elseif {[dict size $groups] > 0} {
@@ -618,6 +678,10 @@ if {$spare_share > 0.0} {
 }
 result spare_gates [expr {[llength $spare_faults] == 0}] [format "%d groups, %.1f um2, %.2f %% of the cells, farthest point %.1f um, reach %.0f um %s" \
   [llength $centres] $spare_area $share $farthest $spare_reach [join [lrange $spare_faults 0 3] {, }]]
+if {$fixed_block} {
+  puts [format "      %d spare cells used in %d groups (%s), %d groups whole, farthest point %.1f um from a whole group" \
+    [llength $used_cells] [llength $used_groups] [join $used_groups] [llength $centres] $farthest]
+}
 
 # ----------------------------------------------------------------------------
 # Verdict
