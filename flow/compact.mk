@@ -46,7 +46,7 @@ compact_maps: compact_place
 	@$(call compact_make,$(COMPACT_LAYOUT_DIR)/place_detail.png)
 
 # Floorplan of a block's DEF, cells shaded by unit
-FLOORPLAN_DEF     ?= $(COMPACT_FINAL_DIR)/$(TOP).def
+FLOORPLAN_DEF     ?= $(FIX_FINAL_DIR)/$(TOP).def
 FLOORPLAN_PICTURE ?= $(patsubst %.def,%_floorplan.png,$(FLOORPLAN_DEF))
 
 # The rule draws whatever DEF is there and never asks for its layout, so that

@@ -184,3 +184,17 @@ FIX_SCREEN_SEEDS ?= 1-1000
 
 fix_drc_screen: $(FIX_DRC_RUNS) $(FIX_FINAL_DIR)/$(TOP).gds
 	$(call drc_screen,signoff/$(TOP)_compact_eco.toml,$(COMPACT_FINAL_DIR)/$(TOP).def,$(FIX_FINAL_DIR)/$(TOP).def,$(FIX),$(FIX_DRC_SEEDS),$(FIX_SCREEN_SEEDS),$(FIX_DIR))
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# The changed nets by layer (M2 blue, M3 orange) and the spare cells in use
+# (red) on the block, and a view of the fix's region.
+.PHONY: fix_picture
+
+$(FIX_LAYOUT_DIR)/fix_map.png: $(call stamps,flow/fix_map.py flow/patch_files.py $(COMPACT_FINAL_DIR)/$(TOP).def $(FIX_FINAL_DIR)/$(TOP).def)
+	$(PYTHON_EXE) flow/fix_map.py --before $(COMPACT_FINAL_DIR)/$(TOP).def --after $(FIX_FINAL_DIR)/$(TOP).def \
+	  $(addprefix --lef ,$(PATCH_CELL_LEFS)) --output $@ --zoom $(FIX_LAYOUT_DIR)/fix_zoom.png
+
+fix_picture: $(FIX_LAYOUT_DIR)/fix_map.png
