@@ -364,3 +364,77 @@ the tie nets (20 loads, no fanout limit in the Liberty or the constraints), a
 tied spare flop with a free output in an equivalence proof of the project's
 settings, the trunk to a root 67.7 um from each strip, and the standard
 cells' drop (about 0.79%).
+
+Review of Release 1.4
+=====================
+
+The change of release 1.4, the commit pending flag in ``STATUS`` and its
+metal-only fix on the compact block, was reviewed before the fix was signed
+off, against the specification, the twice-patched RTL and the netlists of
+release 1.3 and the fix. The cone of the east ring register's bit 1 was
+compared with the RTL's intent over every combination of its 15 control
+inputs, and the edges of the handshake were counted by hand across each
+reset. The logic, the wiring and the timing held, and the faults below are
+in the text. The table keeps each one with its fix.
+
+.. list-table:: Release 1.4 findings
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The flag was said to clear no later than two ``ring_clk`` edges after
+       the acknowledgement falls. The acknowledgement falls on a ``clk``
+       edge, and one that falls inside the capture window of a ring edge can
+       leave the first synchronizer flop at 1 for one more edge, so the flag
+       clears up to three edges after it.
+     - Low
+     - Section 7.5 says two or three edges, as section 7.2 does for the
+       request.
+     - Run ``pending`` of the bench, whose clear bound allows three edges
+       after the latest applying edge and the handshake.
+   * - F2
+     - A core reset after the acknowledgement rose was said to clear the
+       flag two edges after the reset begins, or to apply the commit again
+       if the request had not dropped. The acknowledgement is cleared one
+       ``clk`` cycle after the domain enters reset, and a long reset can let
+       the ring drop the request before the core leaves it, in which case
+       nothing is applied again.
+     - Low
+     - Section 7.5 and the interface's rule on a commit against a core reset
+       now hinge on the synchronized request being high when the core
+       leaves reset, and give two or three edges after the acknowledgement
+       is cleared.
+     - Run ``pending``, core resets 2 to 32 ``clk`` cycles after an applying
+       boundary, held to consistency and the bounds.
+   * - F3
+     - A read in the packet after a ``COMMIT`` write was said to return 1
+       always. With a commit applied at once the flag clears at edge
+       ``W + 6``, so a read whose header follows the ``COMMIT`` packet after
+       four idle cycles returns 0.
+     - Low
+     - The rule in section 7.5 and the interface holds for a read whose
+       header follows after at most three idle cycles.
+     - Run ``pending``, first read placed at ``W + 3`` to ``W + 10`` after
+       commits applied at once.
+   * - F4
+     - The spares were said to stand 3 to 8 um from the drivers of their
+       nets, and the fix to change M2 and M3. They stand 5.4 to 8.7 um away,
+       and one net lost its M4 wire, so M4 and V3 change as well.
+     - Low
+     - Section 13.7 gives 5.4 to 8.7 um and names M4 and V3 among the
+       changed layers. The frozen layers are those from V4 up.
+     - The fix's net comparison in the run record and the sign-off's frozen
+       check.
+
+The other cases held: the ``STATUS`` fields, the pairing of a read's data
+word edge with a write's header edge, the bounds ``W + 1`` to ``W + 5``, the
+first read after a ring reset, the stray acknowledgement pulse around a ring
+reset, the scan path of the east register (its scan input and enable are
+unchanged), the three spares of group 31 with the rest of the group tied, and
+the slack of the changed nets (8,983.8 ps setup at SS and 121.8 ps hold at FF
+at least, in both modes).

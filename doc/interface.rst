@@ -182,8 +182,9 @@ address or resource.
    * - ``STATUS`` read against a write's refusal
      - A read whose data word is captured at a rising edge of ``ring_clk``
        returns bit 1 set exactly when a write whose header was captured at
-       that edge is refused. A read in the packet after a ``COMMIT`` write
-       returns 1, and the first read after a ring reset returns 0. Across a
+       that edge is refused. A read whose header follows a ``COMMIT`` packet
+       after at most three idle cycles returns 1, and the first read after a
+       ring reset returns 0. Across a
        core reset the bit stays 1 while the request waits for the core.
    * - Commit against a core reset
      - The reset clears the acknowledgement. A request that is still high when
@@ -191,8 +192,9 @@ address or resource.
        reset, since no frame has left the FFT yet. It is compared with the
        reset active registers, so it restarts every slot whose enable, bin or
        step is not 0. This includes a commit
-       acknowledged just before the reset whose request the ring had not yet
-       dropped, which is applied a second time with the same values.
+       acknowledged just before the reset whose synchronized request is still
+       high when the core leaves reset, which is applied a second time with
+       the same values.
    * - Commit against a ring reset
      - The ring reset drops the request at the first ``ring_clk`` edge at
        which the ring domain is in reset, and clears the shadow registers one
