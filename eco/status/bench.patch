@@ -1,6 +1,27 @@
 --- a/tb/chn_tb.sv
 +++ b/tb/chn_tb.sv
-@@ -3200,6 +3200,674 @@
+@@ -1208,6 +1208,20 @@
+     core_reset_req = 1'b0;
+   endtask
+ 
++  // A second sequence in one run starts from both domains reset as at
++  // power-on. The ring is drained first so that no packet is cut, and the
++  // ring reset holds for four ring_clk edges, as at power-up.
++  task automatic power_on_again();
++    ring_idle();
++    feed_enable    = 1'b0;
++    ring_reset_req = 1'b1;
++    core_reset_begin();
++    wait (ring_rst_n === 1'b0);
++    north_mode    = NORTH_STREAM;
++    slot_model_on = 1'b0;
++    power_on();
++  endtask
++
+   task automatic ring_reset_pulse(int length);
+     ring_idle();
+     @(posedge ring_clk);
+@@ -3200,6 +3214,674 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -675,7 +696,7 @@
    // Test selection
    // --------------------------------------------------------------------------
  
-@@ -3237,6 +3905,7 @@
+@@ -3237,9 +3919,22 @@
        "lane":         run_lane();
        "commit_reset": run_commit_reset();
        "step":         run_step();
@@ -683,15 +704,29 @@
        default:        fail($sformatf("unknown test %s", test_name));
      endcase
  
++    // The pending flag's sequence follows a test that passed when +pending is
++    // given, so that the bench stays within twelve runs.
++    if ($test$plusargs("pending")) begin
++      if (error_count == 0) begin
++        note("pending flag sequence from a second power-on");
++        power_on_again();
++        run_pending();
++      end else begin
++        note("pending flag sequence not run, since the test failed");
++      end
++    end
++
+     if (output_total == 0)
+       fail("no north output was seen");
+     latency_summary();
 --- a/design.json
 +++ b/design.json
-@@ -56,7 +56,8 @@
+@@ -56,7 +56,7 @@
        "+test=gates",
        "+test=lane",
        "+test=commit_reset",
 -      "+test=step"
-+      "+test=step",
-+      "+test=pending"
++      "+test=step +pending"
      ]
    },
    "spec": "doc/specification.rst",
