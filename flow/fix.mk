@@ -43,7 +43,7 @@ check_design_fix: $(FIX_DESIGN)
 
 # Spare cells are wired in by name and by query. The nets whose connections
 # change are routed in a scratch block that holds every other net as special
-# wiring, on M2 and M3, and their routes are merged back into the block.
+# wiring, on M2 and M3, and their routes are encoded back into the block.
 FIX_LAYOUT_DIR := $(FIX_DIR)/layout
 FIX_FINAL_DIR  := $(FIX_DIR)/final
 FIX_LAYOUT     := LAYOUT_DIR=$(FIX_LAYOUT_DIR) FINAL_DIR=$(FIX_FINAL_DIR) SDC_FUNC=constraints/func.sdc \
@@ -66,15 +66,12 @@ $(FIX_LAYOUT_DIR)/fix_edit.def: $(call stamps,$(COMPACT_FINAL_DIR)/$(TOP).odb fl
 	@cat $(FIX_LAYOUT_DIR)/reports/fix_netlist.txt
 
 $(FIX_LAYOUT_DIR)/fix_held.def: $(call stamps,$(FIX_LAYOUT_DIR)/fix_edit.def flow/fix_hold.py)
-	$(FIX_HOLD) hold --output $@
+	$(FIX_HOLD) --output $@
 
 $(FIX_LAYOUT_DIR)/fix_routed.def: $(call stamps,$(FIX_LAYOUT_DIR)/fix_held.def flow/fix_route.tcl $(FINISH_COMMON))
 	$(call fix_step,flow/fix_route.tcl,fix_route)
 
-$(FIX_LAYOUT_DIR)/fix_merged.def: $(call stamps,$(FIX_LAYOUT_DIR)/fix_routed.def flow/fix_hold.py)
-	$(FIX_HOLD) merge --routed $(FIX_LAYOUT_DIR)/fix_routed.def --output $@
-
-$(FIX_FINAL_DIR)/$(TOP).odb: $(call stamps,$(FIX_LAYOUT_DIR)/fix_merged.def flow/fix_final.tcl $(FINISH_COMMON))
+$(FIX_FINAL_DIR)/$(TOP).odb: $(call stamps,$(FIX_LAYOUT_DIR)/fix_routed.def flow/fix_final.tcl $(FINISH_COMMON))
 	@mkdir -p $(FIX_FINAL_DIR)
 	$(call fix_step,flow/fix_final.tcl,fix_final)
 	@cat $(FIX_LAYOUT_DIR)/reports/fix.rpt

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# fix_hold.py: held wiring and merged routes of the fix
+# fix_hold.py: block wiring held as special nets
 # ============================================================================
 
 import argparse
@@ -9,11 +9,9 @@ import sys
 from pathlib import Path
 
 parser = argparse.ArgumentParser()
-parser.add_argument("mode", choices=["hold", "merge"])
 parser.add_argument("--def", dest="def_file", required=True, help="block with the fix's nets unrouted")
 parser.add_argument("--nets", required=True, help="names of the nets that the fix routes, one a line")
 parser.add_argument("--lef", required=True, help="technology LEF, for the default wire widths")
-parser.add_argument("--routed", help="scratch block after routing (merge)")
 parser.add_argument("--output", required=True)
 arguments = parser.parse_args()
 
@@ -189,7 +187,7 @@ def as_special(entry, widths, rules):
 
 
 # ----------------------------------------------------------------------------
-# Modes
+# Scratch block
 # ----------------------------------------------------------------------------
 
 block = read(arguments.def_file)
@@ -201,41 +199,23 @@ missing = [name for name in touched if name not in names]
 if missing:
     fail(f"nets of the fix not in the block: {' '.join(missing)}")
 
-if arguments.mode == "hold":
-    rules = ndr_widths(block)
-    kept = []
-    held = []
-    shapes = 0
-    for name, entry in zip(names, entries):
-        if name in touched:
-            if "+ ROUTED" in entry:
-                fail(f"net {name} of the fix still has wiring")
-            kept.append(entry)
-        else:
-            text, count = as_special(entry, widths, rules)
-            held.append(text)
-            shapes += count
-    special_start, special_end = section(block, "SPECIALNETS")
-    specials = block[special_start.end():special_end + 1]
-    special_count = int(special_start.group(1)) + len(held)
-    output = (block[:special_start.start()] + f"SPECIALNETS {special_count} ;\n" + specials + "".join(held)
-              + block[special_end + 1:start.start()] + f"NETS {len(kept)} ;\n" + "".join(kept) + block[end + 1:])
-    Path(arguments.output).write_text(output)
-    print(f"held {len(held)} nets as {shapes} special shapes, {len(kept)} nets left to route")
-else:
-    if not arguments.routed:
-        fail("merge needs --routed")
-    _, _, routed_entries, routed_names = net_entries(read(arguments.routed))
-    routed = dict(zip(routed_names, routed_entries))
-    if sorted(routed_names) != sorted(touched):
-        fail(f"the routed block holds nets {sorted(set(routed_names) ^ set(touched))} against the fix's list")
-    merged = []
-    for name, entry in zip(names, entries):
-        if name in touched:
-            if "+ ROUTED" not in routed[name]:
-                fail(f"net {name} was not routed")
-            merged.append(routed[name])
-        else:
-            merged.append(entry)
-    Path(arguments.output).write_text(block[:start.start()] + f"NETS {len(merged)} ;\n" + "".join(merged) + block[end + 1:])
-    print(f"merged the routes of {len(touched)} nets into {len(merged)}")
+rules = ndr_widths(block)
+kept = []
+held = []
+shapes = 0
+for name, entry in zip(names, entries):
+    if name in touched:
+        if "+ ROUTED" in entry:
+            fail(f"net {name} of the fix still has wiring")
+        kept.append(entry)
+    else:
+        text, count = as_special(entry, widths, rules)
+        held.append(text)
+        shapes += count
+special_start, special_end = section(block, "SPECIALNETS")
+specials = block[special_start.end():special_end + 1]
+special_count = int(special_start.group(1)) + len(held)
+output = (block[:special_start.start()] + f"SPECIALNETS {special_count} ;\n" + specials + "".join(held)
+          + block[special_end + 1:start.start()] + f"NETS {len(kept)} ;\n" + "".join(kept) + block[end + 1:])
+Path(arguments.output).write_text(output)
+print(f"held {len(held)} nets as {shapes} special shapes, {len(kept)} nets left to route")
