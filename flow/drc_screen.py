@@ -126,8 +126,10 @@ def read_report(path):
     wanted = {(int(column), int(line)) for column, line in listed}
     if len(wanted) != int(heading.group(1)):
         sys.exit(f"{path} counts {heading.group(1)} windows not judged and lists {len(wanted)}")
-    table = text.split("changed judged\n", 1)[1].split("\n\n", 1)[0]
-    seeds = {int(row.split()[0]) for row in table.splitlines()}
+    # The table of draws ends at the first blank line, and is empty before
+    # any draw
+    table = text.split("changed judged\n", 1)[1].lstrip("\n").split("\n\n", 1)[0]
+    seeds = {int(row.split()[0]) for row in table.splitlines() if re.match(r"\s*\d+\s", row)}
     return seeds, wanted
 
 

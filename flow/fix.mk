@@ -163,7 +163,7 @@ fix_lef_compare: fix_views compact_views
 
 # The report counts the windows whose nets or cells the fix changed against
 # release 1.3's routed block, and lists those that no draw has judged.
-FIX_DRC_SEEDS ?=
+FIX_DRC_SEEDS ?= 2 4
 FIX_DRC_RUNS  := $(FIX_DRC_SEEDS:%=$(BUILD)/signoff/$(FIX)-drc%/report.json)
 
 .PHONY: fix_drc fix_drc_screen
@@ -177,7 +177,7 @@ $(FIX_DIR)/drc_windows.rpt: $(FIX_DRC_RUNS) $(call stamps,flow/patch_windows.py 
 fix_drc: fix_gds
 	@$(MAKE) --no-print-directory $(FIX_DIR)/drc_windows.rpt
 
-FIX_SCREEN_SEEDS ?= 1-1000
+FIX_SCREEN_SEEDS ?= 5-1000
 
 fix_drc_screen: $(FIX_DRC_RUNS) $(FIX_FINAL_DIR)/$(TOP).gds
 	$(call drc_screen,signoff/$(TOP)_compact_eco.toml,$(COMPACT_FINAL_DIR)/$(TOP).def,$(FIX_FINAL_DIR)/$(TOP).def,$(FIX),$(FIX_DRC_SEEDS),$(FIX_SCREEN_SEEDS),$(FIX_DIR))

@@ -1,5 +1,7 @@
---- a/rtl/cfg_regs.sv
-+++ b/rtl/cfg_regs.sv
+deliberate test bug: the pending flag is ORed into bit 0 of STATUS instead of standing in bit 1
+
+--- a/build/fix/source/rtl/cfg_regs.sv
++++ b/build/fix/source/rtl/cfg_regs.sv
 @@ -227,7 +227,7 @@
          ADDR_AGC_GAIN0:  reg_read_data = {4'h0, agc_gain0};
          ADDR_LOCK_THR:   reg_read_data = lock_thr;

@@ -1,5 +1,7 @@
---- a/rtl/cfg_regs.sv
-+++ b/rtl/cfg_regs.sv
+deliberate test bug: bit 1 of STATUS lags the pending state by one ring_clk cycle
+
+--- a/build/fix/source/rtl/cfg_regs.sv
++++ b/build/fix/source/rtl/cfg_regs.sv
 @@ -207,6 +207,12 @@
        commit_clear <= reg_write_data[0];
    end
