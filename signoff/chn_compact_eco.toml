@@ -38,8 +38,12 @@ keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "metal-only fix of release 1.4 made on the routed block of release 1.3"
 
-# Size of the fix. It reconnects spare cells and adds, removes, moves and
-# resizes none.
+# Size of the fix. It reconnects three spare cells of one group and adds,
+# removes, moves and resizes none. Eight nets change their connections and
+# are routed again: the three nets that the spares' outputs drive, the four
+# that gain or lose a spare's input (the STATUS decode, the pending state,
+# the read select and the OA21's former B input) and the group's tie net,
+# which loses the three spares' inputs. No other net may change.
 [[goal]]
 figure = "cells_added"
 max    = 0
