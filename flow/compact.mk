@@ -145,9 +145,12 @@ COMPACT_DRC_RUNS  := $(COMPACT_DRC_SEEDS:%=$(BUILD)/signoff/$(COMPACT)-drc%/repo
 
 .PHONY: compact_drc compact_drc_screen
 
+# The block's files are made through the phony targets, so that every rule
+# that names them waits for the one layout that a make starts, and none
+# starts a second one in the same folders.
 ifneq ($(FINAL_DIR),$(COMPACT_FINAL_DIR))
-$(COMPACT_FINAL_DIR)/$(TOP).def $(COMPACT_FINAL_DIR)/$(TOP).gds:
-	@$(call compact_make,$@)
+$(COMPACT_FINAL_DIR)/$(TOP).odb $(COMPACT_FINAL_DIR)/$(TOP).def: compact_final ;
+$(COMPACT_FINAL_DIR)/$(TOP).gds: compact_gds ;
 endif
 
 $(BUILD)/signoff/$(COMPACT)-drc%/report.json: $(call stamps,$(COMPACT_FINAL_DIR)/$(TOP).def flow/gds.py) | $(COMPACT_FINAL_DIR)/$(TOP).gds
