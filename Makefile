@@ -224,8 +224,9 @@ signoff_$(COMPACT): compact_gds compact_views patch_views $(PATCH_FINAL_DIR)/$(T
 	$(call signoff_level,$(COMPACT),$(COMPACT),compact_own_checks compact_clock_report check_floorplan_compact compact_eq compact_lef_compare)
 
 # The fix starts from release 1.3's routed block, and its abstract is compared
-# with release 1.3's.
-signoff_$(FIX): fix_gds fix_views compact_views $(COMPACT_FINAL_DIR)/$(TOP).def
+# with release 1.3's. Its layout is made by net names alone, so the synthesis
+# of its copy, which the sign-off proves the layout against, is asked for here.
+signoff_$(FIX): fix_synth fix_gds fix_views compact_views $(COMPACT_FINAL_DIR)/$(TOP).def
 	$(call signoff_level,$(FIX),$(TOP)_compact_eco,fix_own_checks fix_clock_report check_floorplan_fix fix_lef_compare)
 
 signoff: $(SIGNOFF_LEVELS:%=signoff_%)

@@ -111,7 +111,7 @@ FIX_SETTINGS  := $(COMPACT_LAYOUT) VIEW_SOURCE=$(FIX_FINAL_DIR)/$(TOP).odb VIEW_
 fix_views: fix_layout
 	@$(MAKE) --no-print-directory $(FIX_SETTINGS) views
 
-fix_own_checks: fix_layout
+fix_own_checks: fix_layout $(FIX_DESIGN)
 	@$(MAKE) --no-print-directory $(FIX_SETTINGS) own_checks
 
 fix_clock_report: fix_layout
