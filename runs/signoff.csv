@@ -59,3 +59,18 @@ chn_compact,setup_slack_ns,0.023439
 chn_compact,synth_cells,44822
 chn_compact,timed_endpoints,36914
 chn_compact,wire_length_um,304508
+chn_compact-eco,bench_cycles,98282
+chn_compact-eco,bench_input_msps,562.4
+chn_compact-eco,cell_area_um2,7894.88
+chn_compact-eco,core_area_um2,13631
+chn_compact-eco,die_area_um2,14192.8
+chn_compact-eco,excepted_endpoints,1596
+chn_compact-eco,exceptions,8
+chn_compact-eco,hold_slack_ns,0.006909
+chn_compact-eco,max_delays_ns,0.889
+chn_compact-eco,period_ns,0.889
+chn_compact-eco,power_mw,64.1758
+chn_compact-eco,setup_slack_ns,0.023439
+chn_compact-eco,synth_cells,44992
+chn_compact-eco,timed_endpoints,36914
+chn_compact-eco,wire_length_um,304554
