@@ -133,6 +133,10 @@ with open(arguments.output, "w") as report:
     report.write("\n")
     report.write(f"{'windows judged':<34} {len(union):>6} of {columns * lines}\n")
     report.write(f"{'changed windows judged':<34} {len(union & changed):>6} of {len(changed)}\n")
+    for column, line in sorted(changed):
+        seeds = " ".join(seed for seed, found in judged.items() if (column, line) in found) or "none"
+        report.write(f"  changed column {column:2d} line {line:2d} (x {left + column * width:7.2f}, y {bottom + line * height:7.2f} um)"
+                     f" judged by seeds {seeds}\n")
     missing = sorted(changed - union)
     report.write(f"{'changed windows not judged':<34} {len(missing):>6}\n")
     for column, line in missing:
