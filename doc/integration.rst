@@ -471,7 +471,10 @@ in the block specification, section 11.
 9 Sign-off State
 ================
 
-Release 1.3, the compact block of section 11, is signed off at 889 ps under
+Release 1.4, the fix of section 12, is signed off at 889 ps under its own
+configuration, in run ``signoff_fix``, with setup +23.4 ps at SS and hold
++6.9 ps at FF, its frozen table against release 1.3 and its goals met, and
+its ten own checks passed. Release 1.3, the compact block of section 11, is signed off at 889 ps under
 its own configuration, in run ``signoff_compact``, with setup +23.4 ps at SS
 and hold +6.9 ps at FF, and its ten own checks passed. Release 1.2, the
 1.25 GHz grade of section 10, is signed off at 800 ps under its own
@@ -661,3 +664,42 @@ after legalization. Every point of the core lies within 14.0 um of a group's
 centre. The spare flops hang on leaves of the ``clk`` tree like other
 registers and are on no scan chain. The spare cells draw 0.08 mW in the
 workload, almost all of it the flops' clock pins.
+
+12 Release 1.4, the Fix
+=======================
+
+Release 1.4 is the compact block of section 11 with the commit pending flag
+of ``STATUS`` bit 1 (block specification, sections 7.5 and 13.7), made in
+the metal layers alone: three spare cells of group 31 (section 11.3), a
+NOR2, an inverter and an AOI21 at about (15.0, 58.7) um, are wired into the
+ring node's read path, and the eight nets whose connections change are
+routed again on M1 to M3. Every cell keeps its master and place, and the
+ports, pins, outline, supply, clock tree and every layer from V4 up are
+those of release 1.3. The chip therefore places release 1.4 in release 1.3's
+place, with release 1.3's floorplan, pin access and supply grid, and times
+it from its own views, in ``build/fix/views`` (``make fix_synth fix_gds
+fix_views``), named as in section 8.
+
+The table below lists how the views of release 1.4 differ from those of
+release 1.3, from the build of the sign-off run ``signoff_fix``.
+
+===========  ===================================================================
+View         Difference from release 1.3
+===========  ===================================================================
+GDS          The eight changed nets on M1 to M3 and their vias; M4 loses one
+             net's segments; V4 and above unchanged
+LEF          None, byte for byte (``make fix_lef_compare``)
+Netlist      The three spares' inputs and outputs, three new nets, and the
+             OA21's B input in the ring node's read path
+SPEF         Parasitics of the eight nets and their neighbours
+SDC          The ``ring_clk`` budgets count from another register near the
+             mean clock latency, with the same values
+Liberty      Arc values by at most 0.14 ps at SS, 0.09 ps at TT and 0.06 ps
+             at FF
+===========  ===================================================================
+
+Group 31 keeps its other cells tied, and the 59 other groups stay whole.
+Every point of the core lies within 16.2 um of a whole group's centre, where
+it was 14.0 um with all 60, so a later fix may have to reach somewhat
+farther in the west strip around group 31. The ring master may poll bit 1
+instead of counting refused writes (section 4).
