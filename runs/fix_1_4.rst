@@ -371,4 +371,57 @@ The open DRC windows of release 1.3 and of the grade stand in
 12 Release Run
 ==============
 
-.. filled from the release run
+Release 1.4 is commit ``cb473e8``. A clean clone of it beside the locked
+limits, with empty home and build folders, ran ``make -j 2 THREADS=6
+signoff``, two levels side by side at six threads each. It rebuilt releases
+1.0 to 1.3 to GDS and their views, made the fix on the compact block's
+routed database with its views, and signed off all five levels: SIGNOFF
+PASS for ``chn`` (29 checks), ``chn-eco`` (31), ``chn_1250`` (30),
+``chn_compact`` (30) and ``chn_compact-eco`` (31, the record check 17 of 17
+against the figures of ``signoff_fix``), with the ten own checks and the
+clock report at SS, TT and FF on each database. The compact block's
+floorplan check (18 passed), the equivalence proof of its placed netlist
+(EQUIVALENT, 2,633 instances dropped in the candidate, as in section 10)
+and the comparison of its abstract with release 1.1's passed, and so did
+the fix's floorplan check (17 passed, the routed utilization skipped as in
+section 8, the three spares of group 31 listed) and the comparison of its
+abstract with release 1.3's (byte for byte). The lock check compared the
+clone with the locked folder beside it and passed in all five. ``make
+signoff`` took 4,165 s (69.4 minutes) and exited 0. Then ``signoff run
+signoff/chn_compact_eco.toml --release`` on that build (8 threads, 1,106 s)
+ended in SIGNOFF PASS with 31 checks passed.
+
+.. code-block:: text
+
+   level chn passed
+   level chn-eco passed
+   level chn_1250 passed
+   level chn_compact passed
+   level chn_compact-eco passed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       18 of 18 items passed, 164 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 185 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS chn_compact-eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+The routed DEFs of releases 1.0 to 1.3 are byte for byte those of their own
+release runs (SHA-256 beginning ``2e50c929``, ``2585a3b7``, ``c2813d61``
+and ``5a85c31e``), and the fix's DEF (``bf895075``) is that of the working
+build signed off in ``signoff_fix``. The 15 figures that the level records
+are those of ``signoff_fix`` in both sign-offs of the release run: setup
++23.4 ps at SS, hold +6.9 ps at FF, 44,992 cells synthesized, 7,894.9 um2
+of cells, 304,554 um of wire and 64.18 mW. The fix's own checks, clock
+report and floorplan check gave the lines of section 8. The views of the
+release run were not compared file by file with the working build's, whose
+build folder was lost with a restart of the machine before the comparison.
+
+The first release run of this commit was cut off by that restart while
+``signoff run --release`` was running, after its ``make signoff`` had
+passed (6,508 s, beside a continuous integration run); its build folder was
+lost, so the whole release run above was made again from a fresh clone.
+
+Continuous integration (``.ci/run``) from a clean clone of commit ``62ed9bb``
+(the code of ``cb473e8`` with this record's first sections) with an empty
+home, beside the ``--release`` sign-off: 11 of 11
+checks passed in 1,015 s.

@@ -61,3 +61,4 @@ release_1_3,10,whole sign-off of chn_compact (--release),51521,8911,7894.9,23.4,
 fix_route,10,metal-only fix routed on release 1.3 (flow timing),51521,8911,7894.9,17.6,0,9.0,0,0,fix_1_4
 signoff_fix,10,whole sign-off of chn_compact-eco (--record),51521,8911,7894.9,23.4,0,6.9,0,0,fix_1_4
 fix_drc,10,DRC draws of chn_compact-eco (--only drc; seeds 2 and 4),,,,,,,,0,fix_1_4
+release_1_4,10,whole sign-off of chn_compact-eco (--release),51521,8911,7894.9,23.4,0,6.9,0,0,fix_1_4
