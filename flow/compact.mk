@@ -139,8 +139,10 @@ compact_lef_compare: compact_views
 # ----------------------------------------------------------------------------
 
 # The compact block is laid out anew, so every window with a cell or a wire
-# counts, and the report lists those that no draw has judged.
-COMPACT_DRC_SEEDS ?= $(shell seq 1 12)
+# counts, and the report lists those that no draw has judged. Seeds 13 and
+# on are the screened draws that reached a window not judged before; with
+# them every window is judged.
+COMPACT_DRC_SEEDS ?= $(shell seq 1 12) 13 14 16 18 19 22 25 31 38 42 48 68 90 183
 COMPACT_DRC_RUNS  := $(COMPACT_DRC_SEEDS:%=$(BUILD)/signoff/$(COMPACT)-drc%/report.json)
 
 .PHONY: compact_drc compact_drc_screen
@@ -162,8 +164,9 @@ $(COMPACT_DIR)/drc_windows.rpt: $(COMPACT_DRC_RUNS) $(call stamps,flow/patch_win
 compact_drc: compact_gds
 	@$(MAKE) --no-print-directory $(COMPACT_DIR)/drc_windows.rpt
 
-# Screening as for the patch, on a report of its own
-COMPACT_SCREEN_SEEDS ?= 13-1000
+# Screening as for the patch, on a report of its own. Seeds 13 to 185 have
+# been screened.
+COMPACT_SCREEN_SEEDS ?= 186-1000
 
 compact_drc_screen: $(COMPACT_DRC_RUNS) $(COMPACT_FINAL_DIR)/$(TOP).gds
 	$(call drc_screen,signoff/$(COMPACT).toml,,$(COMPACT_FINAL_DIR)/$(TOP).def,$(COMPACT),$(COMPACT_DRC_SEEDS),$(COMPACT_SCREEN_SEEDS),$(COMPACT_DIR))

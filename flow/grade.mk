@@ -112,7 +112,7 @@ check_design_grade: $(GRADE_DESIGN)
 # counts the grade's windows against the routed block of release 1.1, so
 # every window with a cell or wire of the grade's own counts as changed.
 # Only the draws that reached a window not judged before are listed.
-GRADE_DRC_SEEDS ?= $(shell seq 1 16) $(shell seq 18 23) 25 26 28 34 38 41 42 169 305
+GRADE_DRC_SEEDS ?= $(shell seq 1 16) $(shell seq 18 23) 25 26 28 34 38 41 42 169 183 305
 GRADE_DRC_RUNS  := $(GRADE_DRC_SEEDS:%=$(BUILD)/signoff/$(GRADE)-drc%/report.json)
 
 .PHONY: grade_drc grade_drc_screen
@@ -132,10 +132,10 @@ $(GRADE_DIR)/drc_windows.rpt: $(GRADE_DRC_RUNS) $(call stamps,flow/patch_windows
 grade_drc: grade_gds
 	@$(MAKE) --no-print-directory $(GRADE_DIR)/drc_windows.rpt
 
-# As for the patch. Seeds 17, 24, 27 to 84, 169 to 173 and 300 to 307 have
-# been screened (17 and 24 before this rule), and 36 was kept but reached
-# nothing new.
-GRADE_SCREEN_SEEDS ?= 308-1000
+# As for the patch. Seeds 17, 24, 27 to 262 and 300 to 348 have been
+# screened (17 and 24 before this rule), and 36 was kept but reached nothing
+# new.
+GRADE_SCREEN_SEEDS ?= 349-1000
 
 grade_drc_screen: grade_gds
 	@$(MAKE) --no-print-directory $(GRADE_DRC_RUNS)

@@ -325,8 +325,38 @@ faults). The reader takes a list of included files, and resolved
 configurations of all four earlier levels compared equal value by value
 before and after.
 
-The open DRC windows of release 1.3 and of the grade stand in
-``signoff/pending``.
+The DRC screening of the compact block and of the grade went on
+(``flow/drc_screen.py``, as in the records of releases 1.1 to 1.3), on a
+build of commit ``cb473e8`` taken from the release run of section 12. The
+windows of the draws judged before (seeds 0 to 12 of the compact block, the
+grade's 32) were cut again, each draw stopped once its windows were cut, to
+list the windows still open; those draws had run to their end and passed in
+the runs of their records. The screener then started draws and kept those
+that reached an open window, to run to their end; every kept draw passed,
+with no marker beyond the 14 or 15 rules that stock blocks break too.
+
+.. code-block:: text
+
+   block      seeds screened             kept   windows judged   open
+   compact    13 to 185 (173)            14     150 of 150       none
+   grade      85 to 262, 308 to 348      1      175 of 176       column 0, line 1
+              (218, 169 skipped)
+
+   compact draws kept (seed, windows new to the draw):
+   13 3, 14 1, 16 1, 18 2, 19 1, 22 1, 25 1, 31 1, 38 1, 42 1, 48 1,
+   68 1, 90 1, 183 1 (column 0, line 9)
+   grade draw kept: 183 (column 0, line 9)
+
+Every window of the compact block is now judged, the four at its west edge,
+the six over the register files and the seven scattered ones, and
+``compact_drc_windows`` has left ``signoff/pending``. The kept seeds are in
+``COMPACT_DRC_SEEDS`` and ``GRADE_DRC_SEEDS``, so ``make compact_drc`` and
+``make grade_drc`` draw them again. The report above was made by the rule's
+command run directly on the cut and finished draws, not by ``make
+compact_drc``, which would draw all 27 seeds again to their end. One window
+of the grade, at its west edge above the south-west corner, stays open
+after 33 draws and 287 screened seeds (17, 24, 27 to 262 and 300 to 348);
+it stands in ``signoff/pending``.
 
 11 What Failed on the Way
 =========================

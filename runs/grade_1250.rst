@@ -310,6 +310,9 @@ are columns 0 of lines 1 and 9, on the west edge, which none of the 71
 screened seeds reached; in the 55 draws that ran to their end a window of
 column 0 was taken at most once. ``grade_drc_windows`` stays in
 ``signoff/pending`` with those figures.
+The screening went on with the work of release 1.4 (record of release 1.4,
+section 10): of seeds 85 to 262 and 308 to 348, seed 183 reached column 0
+of line 9 and passed, and column 0 of line 1 stays open.
 
 8 Releases 1.0 and 1.1
 ======================

@@ -62,3 +62,5 @@ fix_route,10,metal-only fix routed on release 1.3 (flow timing),51521,8911,7894.
 signoff_fix,10,whole sign-off of chn_compact-eco (--record),51521,8911,7894.9,23.4,0,6.9,0,0,fix_1_4
 fix_drc,10,DRC draws of chn_compact-eco (--only drc; seeds 2 and 4),,,,,,,,0,fix_1_4
 release_1_4,10,whole sign-off of chn_compact-eco (--release),51521,8911,7894.9,23.4,0,6.9,0,0,fix_1_4
+compact_drc_more,10,screened DRC draws of chn_compact (--only drc; seeds 13 to 185; 14 kept; 150 of 150 windows judged),,,,,,,,0,fix_1_4
+grade_drc_more,10,screened DRC draws of chn_1250 (--only drc; seeds 85 to 262; 308 to 348; 183 kept; 175 of 176 windows judged),,,,,,,,0,fix_1_4

@@ -184,10 +184,12 @@ SLVT (`runs/grade_1250.rst`).
 Closed: every check of the sign-off command in both modes, for `chn`,
 `chn-eco`, `chn_1250`, `chn_compact` and `chn_compact-eco`, the ten own
 checks and the clock report on all five databases, and every DRC window that
-the fix touched (3 of 3, `make fix_drc`). Open: no check fails.
-`signoff/pending` lists the project's own items: the DRC windows that no
-draw has judged yet, 2 of the grade's 176 and 17 of the compact block's 150,
-every draw passing. All 115 windows that the release 1.1 change touched are
+the fix touched (3 of 3, `make fix_drc`), and every DRC window of the
+compact block (150 of 150, after screening 173 further seeds, record of
+release 1.4, section 10). Open: no check fails. `signoff/pending` lists the
+project's own item: one of the grade's 176 DRC windows, on its west edge,
+that no draw has judged yet after 33 draws and 287 screened seeds, every
+draw passing. All 115 windows that the release 1.1 change touched are
 judged (the record of release 1.1 counted 116, with one window that a
 misread patch offset had added). The locked limits give
 the planned size as 104,000 cells, which their comment calls a ceiling for
@@ -241,9 +243,11 @@ release 1.1's rule instead of sharing one macro with it.
   in each sign-off run. Further draws of release 1.1's change, of the grade
   and of the compact block, and the windows they left, are in
   `runs/eco_1_1.rst` (section 7), `runs/grade_1250.rst` (section 7),
-  `runs/compact.rst`, `runs/fix_1_4.rst` (section 9) and `signoff/pending`.
+  `runs/compact.rst`, `runs/fix_1_4.rst` (sections 9 and 10) and
+  `signoff/pending`.
   The fix's three changed windows are judged; 72 of its 150 windows, all
-  unchanged from release 1.3, were not reached by its three draws. Some
+  unchanged from release 1.3 and judged there, were not reached by its
+  three draws. One window of the grade is not judged. Some
   34,000 to 37,000 markers a run, in 13 to 15 rules that stock blocks break
   too, were not judged.
 - LVS traced the GDS's metal and vias to the cells' pins, since the kit has
