@@ -360,7 +360,7 @@ Six of the 17 lie over the register files (four over the east bank column,
 one over the west column, one over the FFT memory), whose cells are empty in
 the GDS, four at the west edge (column 0, lines 0, 1, 8 and 9) and seven at
 scattered places. The weighted draw seldom picks such
-windows. They stand as ``compact_drc_windows`` in ``signoff/pending``.
+windows. They stood as ``compact_drc_windows`` in ``signoff/pending``.
 The screening went on with the work of release 1.4 (record of release 1.4,
 section 10): seeds 13 to 185, of which 14 reached the 17 windows, and every
 window of the compact block is now judged, each draw passing.

@@ -353,7 +353,7 @@ the six over the register files and the seven scattered ones, and
 ``COMPACT_DRC_SEEDS`` and ``GRADE_DRC_SEEDS``, so ``make compact_drc`` and
 ``make grade_drc`` draw them again. The report above was made by the rule's
 command run directly on the cut and finished draws, not by ``make
-compact_drc``, which would draw all 27 seeds again to their end. One window
+compact_drc``, which would draw all 26 listed seeds again to their end. One window
 of the grade, at its west edge above the south-west corner, stays open
 after 33 draws and 287 screened seeds (17, 24, 27 to 262 and 300 to 348);
 it stands in ``signoff/pending``.
@@ -454,4 +454,6 @@ lost, so the whole release run above was made again from a fresh clone.
 Continuous integration (``.ci/run``) from a clean clone of commit ``62ed9bb``
 (the code of ``cb473e8`` with this record's first sections) with an empty
 home, beside the ``--release`` sign-off: 11 of 11
-checks passed in 1,015 s.
+checks passed in 1,015 s. On commit ``d6ad6ae``, which adds the kept DRC
+seeds to the seed lists and the screening to section 10, 11 of 11 passed in
+1,024 s.
