@@ -161,8 +161,9 @@ section 4.1 in between.
 1. Hold ``rst_n`` and ``ring_rst_n`` low while both clocks start.
 2. Release ``ring_rst_n`` and configure each instance over the ring, ending
    with a write of ``COMMIT``.
-3. Release ``rst_n``. The pending commit is applied in the first cycle after
-   the core reset ends, and the instance takes lane samples from then on.
+3. Release ``rst_n``. The pending commit is applied in the first or second
+   cycle after the core reset ends, and the instance takes lane samples from
+   then on.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -224,12 +225,13 @@ In traffic the core applies a commit at the next frame boundary, and the frame
 after that boundary is the first that uses the new settings (block
 specification, section 7.2). The first commit after a core reset does not wait
 for a boundary. As long as no frame has left the FFT since the reset, it is
-applied 3 to 4 ``clk`` cycles after the core has synchronized the request, and
-it sets the lane. The instance takes no lane sample before that commit. A
+applied at the second rising edge of ``clk`` after its request has passed the
+synchronizer, 3 to 5 ``clk`` cycles after the request rises, and it sets the
+lane. The instance takes no lane sample before that commit. A
 commit that is still pending when ``rst_n`` is released is applied in the
-first cycle after the reset. The chip can therefore configure an instance
-while its core reset is held, and release ``rst_n`` once ``COMMIT`` has been
-written.
+first or second cycle after the reset. The chip can therefore configure an
+instance while its core reset is held, and release ``rst_n`` once ``COMMIT``
+has been written.
 
 A commit waits at most 1,024 ``clk`` cycles for a boundary, so it completes
 even while the selected lane is idle. A commit that changes the lane, or that
@@ -247,8 +249,10 @@ A read of ``STATUS`` (0x20) or of ``GAIN s`` (0x21 to 0x28) with hop count
 flag (bit 1, release 1.4) and the sticky FIFO overflow flag (bit 0). The
 pending flag is taken from the ring side's handshake at the read itself,
 not from the status crossing, so it never lags the refusal of writes. The
-core renews the status at least every six
-``ring_clk`` cycles, except in the first 63 ``clk`` cycles after a core reset.
+core renews the status at least every six ``ring_clk`` cycles, except in the
+first 63 ``clk`` cycles after a core reset and in the first eight
+``ring_clk`` cycles after a ring reset, when a read can return the snapshot
+that waited through the reset.
 The overflow flag is cleared by a core reset and by a commit whose ``COMMIT``
 write had bit 0 set. A read of a shadow register returns the value last
 written, which the core uses only after the next commit.
@@ -324,6 +328,17 @@ and sets the overflow flag of that instance. A cycle without a sample on a
 lane has the lane's valid bit low (Bonnethead-CHN Interface, section 1.1).
 Because the bus passes each instance as a pure delay, a pattern that keeps to
 the limit at instance 0 keeps to it at every instance.
+
+The reset loop settings are specified for the SC-QAM channels of the
+sub-band, 64- and 256-QAM with root-raised-cosine pulses, at the reset
+``AGC_TARGET``. With both neighbouring bins empty, such a channel is held
+within 0.035 symbol of the symbol centres at the levels of a sub-band with a
+channel on every other bin, and within 0.09 symbol when it fills the lane
+alone up to full scale (final gains from about 100), without a slip in either
+case (Reference Model, section 3). Other signals, such as QPSK or pulses
+already shaped to a raised cosine, and other ``AGC_TARGET`` values are not
+supported. In that section's run a QPSK channel with raised-cosine pulses at
+full scale was held up to 0.36 symbol off centre, or slipped.
 
 6 Power
 =======

@@ -141,12 +141,16 @@ section 7.5). A ring master can therefore poll ``STATUS`` after a ``COMMIT``
 write instead of retrying a write until it is accepted. In releases 1.0 to
 1.3 the bit reads 0.
 
-A commit takes 3 to 4 ``clk`` cycles from the synchronized request to the
-copy when no frame has left the FFT since the core reset or the last engine
-restart. Otherwise it waits for the next frame boundary, or for 1,024 ``clk``
-cycles if none comes (block specification, section 7.2). Status is renewed at least every six
-``ring_clk`` cycles, except in the first 63 ``clk`` cycles after a core
-reset, when the core holds its first snapshot back.
+When no frame has left the FFT since the core reset or the last engine
+restart, a commit is applied at the second rising edge of ``clk`` after its
+request has passed the synchronizer, 3 to 5 ``clk`` cycles after the request
+rises. Otherwise it waits for the next frame boundary, or for 1,024 ``clk``
+cycles if none comes (block specification, section 7.2).
+
+Status is renewed at least every six ``ring_clk`` cycles, except in the first
+63 ``clk`` cycles after a core reset, when the core holds its first snapshot
+back, and in the first eight ``ring_clk`` cycles after a ring reset, when a
+read can return the snapshot that waited through the reset.
 
 3 Requests on One Resource
 ==========================
@@ -188,8 +192,9 @@ address or resource.
        core reset the bit stays 1 while the request waits for the core.
    * - Commit against a core reset
      - The reset clears the acknowledgement. A request that is still high when
-       the core leaves reset is applied at once, in the first cycle after the
-       reset, since no frame has left the FFT yet. It is compared with the
+       the core leaves reset is applied at once, in the first or second cycle
+       after the reset (block specification, section 6), since no frame has
+       left the FFT yet. It is compared with the
        reset active registers, so it restarts every slot whose enable, bin or
        step is not 0. This includes a commit
        acknowledged just before the reset whose synchronized request is still

@@ -65,7 +65,7 @@ def qam(order, count, rng):
     return rng.choice(levels, count) + 1j * rng.choice(levels, count)
 
 
-def sc_qam(count, raster, order, ppm, rng, span=10):
+def sc_qam(count, raster, order, ppm, rng, span=10, pulse=rrc):
     """One channel at baseband, unit power, with a random timing phase.
 
     Also returns the symbol period and the time of symbol 0, in samples.
@@ -80,7 +80,7 @@ def sc_qam(count, raster, order, ppm, rng, span=10):
     signal = np.zeros(count, dtype=complex)
     for delta in range(-span, span + 1):
         index = nearest + delta
-        signal += symbols[index + span + 1] * rrc(time - index, parameters["rolloff"])
+        signal += symbols[index + span + 1] * pulse(time - index, parameters["rolloff"])
     return signal / np.sqrt(np.mean(np.abs(signal) ** 2)), period, offset
 
 
@@ -106,8 +106,8 @@ def sub_band(frames, raster, channels, rng, channel=sc_qam):
     return band, timing
 
 
-def quantize(band):
-    scale = PEAK / max(np.abs(band.real).max(), np.abs(band.imag).max())
+def quantize(band, peak=PEAK):
+    scale = peak / max(np.abs(band.real).max(), np.abs(band.imag).max())
     samples = np.stack([np.round(band.real * scale), np.round(band.imag * scale)], axis=1).astype(np.int64)
 
     # A sample of (-1, -1) reads as the end marker of input.hex, so move it to (-1, 0).

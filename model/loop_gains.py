@@ -4,7 +4,9 @@
 # ============================================================================
 
 import argparse
+import functools
 import math
+import multiprocessing
 import sys
 
 import numpy as np
@@ -16,6 +18,10 @@ LOADINGS = {
     "alternate": 2,
     "every": 1,
 }
+
+# Lone channel, both neighbouring bins empty
+LONE_BIN = 5
+LONE_PPM = (-50.0, 50.0)
 
 
 # ============================================================================
@@ -31,6 +37,35 @@ def bin_sequences(raster, frames, spacing, bins, seed, coef, taps):
     x_re, x_im = chn.fft64(*chn.fft_input(*chn.filter_bank(samples, coef, taps)))
     sequences = {b: [chn.capture(x_re, x_im, frame, b % chn.BRANCHES) for frame in range(frames)] for b in bins}
     return sequences, timing
+
+
+def raised_cosine(t, alpha):
+    """Raised-cosine pulse, t in symbol periods."""
+    t = np.asarray(t, dtype=float)
+    pulse = np.empty_like(t)
+    edge = np.abs(np.abs(t) - 1 / (2 * alpha)) < 1e-9
+    x = t[~edge]
+    pulse[~edge] = np.sinc(x) * np.cos(math.pi * alpha * x) / (1 - (2 * alpha * x) ** 2)
+    pulse[edge] = math.pi / 4 * np.sinc(1 / (2 * alpha))
+    return pulse
+
+
+# Signal kinds of the lone-channel study: orders, pulse and largest lane value
+SIGNALS = {
+    "QAM full": ((64, 256), cases.rrc, 2047),
+    "QAM half": ((64, 256), cases.rrc, 1024),
+    "QPSK RC full": ((4,), raised_cosine, 2047),
+}
+
+
+def lone_sequence(raster, order, ppm, pulse, peak, frames, seed, coef, taps):
+    """Bin samples of one channel alone on the lane, scaled to a largest value of peak."""
+    rng = np.random.default_rng(seed)
+    channel = functools.partial(cases.sc_qam, pulse=pulse)
+    band, timing = cases.sub_band(frames, raster, [(LONE_BIN, order, ppm, 0.0)], rng, channel)
+    samples = cases.quantize(band, peak)
+    x_re, x_im = chn.fft64(*chn.fft_input(*chn.filter_bank(samples, coef, taps)))
+    return [chn.capture(x_re, x_im, frame, LONE_BIN) for frame in range(frames)], timing[LONE_BIN]
 
 
 def loop_settings(registers, raster, step_error):
@@ -143,6 +178,56 @@ def study(raster, loading, arguments, registers, coef, taps):
     }
 
 
+def lone_trial(trial):
+    kind, raster, order, ppm, seed, frames, registers = trial
+    taps, coef = chn.read_coefficients()
+    _, pulse, peak = SIGNALS[kind]
+    sequence, timing = lone_sequence(raster, order, ppm, pulse, peak, frames, seed, coef, taps)
+    rows = track(sequence, loop_settings(registers, raster, 0.0), 2 * taps - 1)
+    figures = locked_figures(rows, timing, taps, frames // 2)
+    late = [row for row in rows if row[0] >= frames // 2]
+    figures["gain"] = rows[-1][5]
+    figures["integrator"] = max(abs(row[6]) for row in late)
+    return kind, raster, figures
+
+
+def lone_study(arguments, registers, taps):
+    """Loops of channels alone on the lane, by signal kind and raster."""
+    trials = []
+    for kind, (orders, _, _) in SIGNALS.items():
+        for raster in (8, 6):
+            for order in orders:
+                for ppm in LONE_PPM:
+                    for run in range(arguments.lone):
+                        seed = arguments.seed + 1000 * raster + 100 * order + 10 * (ppm > 0) + run
+                        trials.append((kind, raster, order, ppm, seed, arguments.frames, registers))
+    with multiprocessing.Pool(arguments.workers) as pool:
+        results = pool.map(lone_trial, trials)
+
+    first = 2 * taps - 1
+    rows = []
+    for kind in SIGNALS:
+        for raster in (8, 6):
+            figures = [item for item_kind, item_raster, item in results if (item_kind, item_raster) == (kind, raster)]
+            gains = [item["gain"] for item in figures]
+            rows.append({
+                "raster": f"{raster} MHz",
+                "signal": kind,
+                "peak": f"{SIGNALS[kind][2]}",
+                "runs": f"{len(figures)}",
+                "final gain": f"{min(gains)}-{max(gains)}",
+                "integrator max": f"{max(item['integrator'] for item in figures)}",
+                "acquired": spread(figures, "acquired", first),
+                "jitter max": f"{max(item['jitter'] for item in figures):.3f}",
+                "offset max": f"{max(abs(item['offset']) for item in figures):.3f}",
+                "slips": f"{sum(item['slips'] for item in figures)}",
+                "first set": spread(figures, "first_set", first),
+                "set early": f"{sum(early(item) for item in figures)}",
+                "locked, clear": f"{100 * np.mean([item['clear'] for item in figures]):.1f}%",
+            })
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run the timing loop of every channel of long test sub-bands.")
     parser.add_argument("--frames", type=int, default=4000)
@@ -152,16 +237,23 @@ def main():
                             help=f"{name} value (default: its reset value)")
     parser.add_argument("--step-error", type=float, default=0.02, help="relative step error of the slipping runs")
     parser.add_argument("--seed", type=int, default=40)
+    parser.add_argument("--lone", type=int, default=0,
+                        help="instead, run this many channels alone on the lane for each order, offset and raster")
+    parser.add_argument("--workers", type=int, default=4, help="processes of the lone-channel study")
     arguments = parser.parse_args()
 
     taps, coef = chn.read_coefficients()
     registers = {0x11: arguments.loop, 0x12: arguments.target, 0x13: arguments.gain, 0x14: arguments.threshold}
+    study_text = (f"channels alone on bin {LONE_BIN}, {arguments.lone} runs per order and offset" if arguments.lone
+                  else f"slipping runs at {100 * arguments.step_error:g}% step error")
     print(f"LOOP 0x{arguments.loop:04x}, AGC_TARGET 0x{arguments.target:04x}, AGC_GAIN0 0x{arguments.gain:04x}, "
-          f"LOCK_THR 0x{arguments.threshold:04x}, {arguments.frames} frames, slipping runs at "
-          f"{100 * arguments.step_error:g}% step error")
+          f"LOCK_THR 0x{arguments.threshold:04x}, {arguments.frames} frames, {study_text}")
     print("frames count from the first live frame (median/largest), jitter and offset are in symbols")
 
-    rows = [study(raster, loading, arguments, registers, coef, taps) for raster in (8, 6) for loading in LOADINGS]
+    if arguments.lone:
+        rows = lone_study(arguments, registers, taps)
+    else:
+        rows = [study(raster, loading, arguments, registers, coef, taps) for raster in (8, 6) for loading in LOADINGS]
     for key in rows[0]:
         print(f"{key:15s}" + "".join(f"{row[key]:>20s}" for row in rows))
     return 0

@@ -76,6 +76,7 @@ typical-only Liberty view and are estimates.
 | Utilization at placement | 54%, 65% compact | 54.3% placed (release 1.0), 56.5% routed | 55.5% placed, 57.4% routed | 65.5% placed, 67.8% routed | 65.5% placed (release 1.3's placement), 67.8% routed | own check `utilization`, sign-off placement |
 | Static IR drop per rail | <= 2% | 1.63% (VDD), 1.36% (VSS), estimates | 1.70% (VDD), 1.18% (VSS), estimates | 1.44% (VDD), 1.10% (VSS), estimates | 1.44% (VDD), 1.10% (VSS), estimates | sign-off ir |
 | Signal layers | M1 to M6 | no signal on M7 or above | no signal on M7 or above | no signal on M7 or above | no signal on M7 or above | sign-off routing |
+| M7 width taken by the supply columns under the M9 straps (the rest is free for the chip) | columns only | 15.776 of 159.408 um (9.9%) | 15.776 of 159.408 um (9.9%) | 14.688 of 146.016 um (10.1%) | 14.688 of 146.016 um (10.1%) | abstract report |
 | Output pins with a gate before them | none | none of 144 | none of 144 | none of 144 | none of 144 | own check `port_registers` |
 | East pins on the west partner's track | all | 117 of 117 | 117 of 117 | 117 of 117 | 117 of 117 | own check `pin_pairing` |
 | Memory power taken for IR | >= 2 mW each | 6.05 mW lowest (estimate) | 6.71 mW lowest (estimate) | 6.05 mW lowest (estimate) | 6.05 mW lowest (estimate) | own check `memory_power` |
@@ -283,6 +284,11 @@ release 1.1's rule instead of sharing one macro with it.
 - The lock flag's error rates come from the model alone, for slots started
   by an enable or a bin change; a restart by a step change starts the slot
   alike, but was not run in the lock-flag study.
+- The timing loop's scope (64- and 256-QAM with root-raised-cosine pulses,
+  up to a lane at full scale) rests on the model alone (`runs/loop_lone.rst`).
+  A strong channel alone on the lane is held up to 0.083 symbol off centre,
+  and QPSK with raised-cosine pulses can slip. The integration notes exclude
+  such signals.
 - The commit case of the test vectors is release 1.0's. Under release 1.1 its
   lock status depends on the boundary, so the bench of release 1.1 holds the
   slot whose step changes to the rules of a restart instead of to a list.
