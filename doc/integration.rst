@@ -227,9 +227,9 @@ specification, section 7.2). The first commit after a core reset does not wait
 for a boundary. As long as no frame has left the FFT since the reset, it is
 applied at the second rising edge of ``clk`` after its request has passed the
 synchronizer, 3 to 5 ``clk`` cycles after the request rises, and it sets the
-lane. The instance takes no lane sample before that commit. A
-commit that is still pending when ``rst_n`` is released is applied in the
-first or second cycle after the reset. The chip can therefore configure an
+lane. The instance takes no lane sample before that commit. A commit that is
+still pending when ``rst_n`` is released is applied in the first or second
+cycle after the reset. The chip can therefore configure an
 instance while its core reset is held, and release ``rst_n`` once ``COMMIT``
 has been written.
 

@@ -511,10 +511,10 @@ shows.
 Two cases need no boundary. Until the first frame after a core reset or an
 engine restart has left the FFT, a commit is applied at once, at the second
 rising edge of ``clk`` after its request has passed the synchronizer. This
-lets the first commit after a reset select the lane, and no lane sample is accepted
-before it (section 6). If the lane carries no samples, no boundary comes, so
-a commit that has waited 1,024 ``clk`` cycles from the cycle in which its
-request reaches the core is applied then.
+lets the first commit after a reset select the lane, and no lane sample is
+accepted before it (section 6). If the lane carries no samples, no boundary
+comes, so a commit that has waited 1,024 ``clk`` cycles from the cycle in
+which its request reaches the core is applied then.
 
 7.3 Engine restart
 ------------------
