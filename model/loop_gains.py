@@ -28,15 +28,18 @@ LONE_PPM = (-50.0, 50.0)
 # Signals
 # ============================================================================
 
+def captures(samples, frames, bins, coef, taps):
+    """Values that a slot on each bin takes, frame by frame."""
+    x_re, x_im = chn.fft64(*chn.fft_input(*chn.filter_bank(samples, coef, taps)))
+    return {b: [chn.capture(x_re, x_im, frame, b % chn.BRANCHES) for frame in range(frames)] for b in bins}
+
+
 def bin_sequences(raster, frames, spacing, bins, seed, coef, taps):
     """Bin samples of the measured channels in a sub-band loaded every spacing bins."""
     rng = np.random.default_rng(seed)
     channels = cases.occupied(raster, range(-24, 25, spacing), rng)
     band, timing = cases.sub_band(frames, raster, channels, rng)
-    samples = cases.quantize(band)
-    x_re, x_im = chn.fft64(*chn.fft_input(*chn.filter_bank(samples, coef, taps)))
-    sequences = {b: [chn.capture(x_re, x_im, frame, b % chn.BRANCHES) for frame in range(frames)] for b in bins}
-    return sequences, timing
+    return captures(cases.quantize(band), frames, bins, coef, taps), timing
 
 
 def raised_cosine(t, alpha):
@@ -63,9 +66,8 @@ def lone_sequence(raster, order, ppm, pulse, peak, frames, seed, coef, taps):
     rng = np.random.default_rng(seed)
     channel = functools.partial(cases.sc_qam, pulse=pulse)
     band, timing = cases.sub_band(frames, raster, [(LONE_BIN, order, ppm, 0.0)], rng, channel)
-    samples = cases.quantize(band, peak)
-    x_re, x_im = chn.fft64(*chn.fft_input(*chn.filter_bank(samples, coef, taps)))
-    return [chn.capture(x_re, x_im, frame, LONE_BIN) for frame in range(frames)], timing[LONE_BIN]
+    sequences = captures(cases.quantize(band, peak), frames, [LONE_BIN], coef, taps)
+    return sequences[LONE_BIN], timing[LONE_BIN]
 
 
 def loop_settings(registers, raster, step_error):
@@ -179,8 +181,7 @@ def study(raster, loading, arguments, registers, coef, taps):
 
 
 def lone_trial(trial):
-    kind, raster, order, ppm, seed, frames, registers = trial
-    taps, coef = chn.read_coefficients()
+    kind, raster, order, ppm, seed, frames, registers, coef, taps = trial
     _, pulse, peak = SIGNALS[kind]
     sequence, timing = lone_sequence(raster, order, ppm, pulse, peak, frames, seed, coef, taps)
     rows = track(sequence, loop_settings(registers, raster, 0.0), 2 * taps - 1)
@@ -191,7 +192,7 @@ def lone_trial(trial):
     return kind, raster, figures
 
 
-def lone_study(arguments, registers, taps):
+def lone_study(arguments, registers, coef, taps):
     """Loops of channels alone on the lane, by signal kind and raster."""
     trials = []
     for kind, (orders, _, _) in SIGNALS.items():
@@ -200,7 +201,7 @@ def lone_study(arguments, registers, taps):
                 for ppm in LONE_PPM:
                     for run in range(arguments.lone):
                         seed = arguments.seed + 1000 * raster + 100 * order + 10 * (ppm > 0) + run
-                        trials.append((kind, raster, order, ppm, seed, arguments.frames, registers))
+                        trials.append((kind, raster, order, ppm, seed, arguments.frames, registers, coef, taps))
     with multiprocessing.Pool(arguments.workers) as pool:
         results = pool.map(lone_trial, trials)
 
@@ -251,7 +252,7 @@ def main():
     print("frames count from the first live frame (median/largest), jitter and offset are in symbols")
 
     if arguments.lone:
-        rows = lone_study(arguments, registers, taps)
+        rows = lone_study(arguments, registers, coef, taps)
     else:
         rows = [study(raster, loading, arguments, registers, coef, taps) for raster in (8, 6) for loading in LOADINGS]
     for key in rows[0]:

@@ -76,7 +76,7 @@ typical-only Liberty view and are estimates.
 | Utilization at placement | 54%, 65% compact | 54.3% placed (release 1.0), 56.5% routed | 55.5% placed, 57.4% routed | 65.5% placed, 67.8% routed | 65.5% placed (release 1.3's placement), 67.8% routed | own check `utilization`, sign-off placement |
 | Static IR drop per rail | <= 2% | 1.63% (VDD), 1.36% (VSS), estimates | 1.70% (VDD), 1.18% (VSS), estimates | 1.44% (VDD), 1.10% (VSS), estimates | 1.44% (VDD), 1.10% (VSS), estimates | sign-off ir |
 | Signal layers | M1 to M6 | no signal on M7 or above | no signal on M7 or above | no signal on M7 or above | no signal on M7 or above | sign-off routing |
-| M7 width taken by the supply columns under the M9 straps (the rest is free for the chip) | columns only | 15.776 of 159.408 um (9.9%) | 15.776 of 159.408 um (9.9%) | 14.688 of 146.016 um (10.1%) | 14.688 of 146.016 um (10.1%) | abstract report |
+| M7 width taken by the supply columns under the M9 straps (the rest is free for the chip) | columns only | 15.776 of 159.408 um (9.9%) | 15.776 of 159.408 um (9.9%) | 14.688 of 146.016 um (10.1%) | 14.688 of 146.016 um (10.1%) | abstract report (runs `release_1_0`, `signoff_compact`), the grade's abstract equal to 1.1's and the fix's to 1.3's |
 | Output pins with a gate before them | none | none of 144 | none of 144 | none of 144 | none of 144 | own check `port_registers` |
 | East pins on the west partner's track | all | 117 of 117 | 117 of 117 | 117 of 117 | 117 of 117 | own check `pin_pairing` |
 | Memory power taken for IR | >= 2 mW each | 6.05 mW lowest (estimate) | 6.71 mW lowest (estimate) | 6.05 mW lowest (estimate) | 6.05 mW lowest (estimate) | own check `memory_power` |
@@ -154,7 +154,9 @@ faults. Its floorplan check lists the three spares in use and the 59 groups
 left whole, and its abstract is release 1.3's byte for byte. Releases 1.0 to
 1.3 were rebuilt to the same DEFs as in their release runs, byte for byte.
 The lock check compared the clean checkout with the locked folder beside it
-and passed in all five.
+and passed in all five. Commits after `cb473e8` change documents, records,
+the DRC seed lists and the model's loop study only. No sign-off ran on them,
+and CI passed on `ec6b546`.
 
 The fix (`runs/fix_1_4.rst`): `eco/status/rtl.patch` puts the commit
 pending state, the request or the synchronized acknowledgement that already
