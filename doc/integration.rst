@@ -161,9 +161,9 @@ section 4.1 in between.
 1. Hold ``rst_n`` and ``ring_rst_n`` low while both clocks start.
 2. Release ``ring_rst_n`` and configure each instance over the ring, ending
    with a write of ``COMMIT``.
-3. Release ``rst_n``. The pending commit is applied in the first or second
-   cycle after the core reset ends, and the instance takes lane samples from
-   then on.
+3. Release ``rst_n``. The pending commit is applied in the first to third
+   cycle after the core reset ends (block specification, section 6), and the
+   instance takes lane samples from then on.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -228,10 +228,10 @@ for a boundary. As long as no frame has left the FFT since the reset, it is
 applied at the second rising edge of ``clk`` after its request has passed the
 synchronizer, 3 to 5 ``clk`` cycles after the request rises, and it sets the
 lane. The instance takes no lane sample before that commit. A commit that is
-still pending when ``rst_n`` is released is applied in the first or second
-cycle after the reset. The chip can therefore configure an
-instance while its core reset is held, and release ``rst_n`` once ``COMMIT``
-has been written.
+still pending when ``rst_n`` is released is applied in the first to third
+cycle after the reset (block specification, section 6). The chip can
+therefore configure an instance while its core reset is held, and release
+``rst_n`` once ``COMMIT`` has been written.
 
 A commit waits at most 1,024 ``clk`` cycles for a boundary, so it completes
 even while the selected lane is idle. A commit that changes the lane, or that
@@ -332,13 +332,15 @@ the limit at instance 0 keeps to it at every instance.
 The reset loop settings are specified for the SC-QAM channels of the
 sub-band, 64- and 256-QAM with root-raised-cosine pulses, at the reset
 ``AGC_TARGET``. With both neighbouring bins empty, such a channel is held
-within 0.035 symbol of the symbol centres at the levels of a sub-band with a
-channel on every other bin, and within 0.09 symbol when it fills the lane
+within 0.06 symbol of the symbol centres at the levels of a sub-band with a
+channel on every other bin, and within 0.15 symbol when it fills the lane
 alone up to full scale (final gains from about 100), without a slip in either
-case (Reference Model, section 3). Other signals, such as QPSK or pulses
-already shaped to a raised cosine, and other ``AGC_TARGET`` values are not
-supported. In that section's run a QPSK channel with raised-cosine pulses at
-full scale was held up to 0.36 symbol off centre, or slipped.
+case. These bounds lie about four standard deviations above the mean offset
+of 1,000 to 4,000 model channels a raster (Reference Model, section 3). Other
+signals, such as QPSK or pulses already shaped to a raised cosine, and other
+``AGC_TARGET`` values are not supported. In that section's runs a QPSK channel
+with raised-cosine pulses at full scale was held up to 0.49 symbol off centre,
+or slipped.
 
 6 Power
 =======

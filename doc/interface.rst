@@ -192,7 +192,7 @@ address or resource.
        core reset the bit stays 1 while the request waits for the core.
    * - Commit against a core reset
      - The reset clears the acknowledgement. A request that is still high when
-       the core leaves reset is applied at once, in the first or second cycle
+       the core leaves reset is applied at once, in the first to third cycle
        after the reset (block specification, section 6), since no frame has
        left the FFT yet. It is compared with the
        reset active registers, so it restarts every slot whose enable, bin or

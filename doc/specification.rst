@@ -601,7 +601,7 @@ Ring reset                        Reads are not taken while the ring domain is
 Core reset, no commit pending     0 throughout, and in the first read after it.
 Core reset, commit pending        1 throughout the reset, since the request
                                   stays high. The commit is applied in the
-                                  first or second ``clk`` cycle after the
+                                  first to third ``clk`` cycle after the
                                   reset (section 6), and the flag clears once
                                   the acknowledgement has fallen again, so a
                                   read in the first ``ring_clk`` cycle after the

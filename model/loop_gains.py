@@ -13,6 +13,7 @@ import numpy as np
 
 import cases
 import channelizer as chn
+import prototype
 
 LOADINGS = {
     "alternate": 2,
@@ -22,6 +23,10 @@ LOADINGS = {
 # Lone channel, both neighbouring bins empty
 LONE_BIN = 5
 LONE_PPM = (-50.0, 50.0)
+
+# Largest lane values at which a lone channel settles around the gains of the
+# alternate-bin sub-bands
+LEVEL_PEAKS = (130, 400)
 
 
 # ============================================================================
@@ -59,6 +64,7 @@ SIGNALS = {
     "QAM half": ((64, 256), cases.rrc, 1024),
     "QPSK RC full": ((4,), raised_cosine, 2047),
 }
+LEVELS = ((64, 256), cases.rrc)
 
 
 def lone_sequence(raster, order, ppm, pulse, peak, frames, seed, coef, taps):
@@ -181,46 +187,75 @@ def study(raster, loading, arguments, registers, coef, taps):
 
 
 def lone_trial(trial):
-    kind, raster, order, ppm, seed, frames, registers, coef, taps = trial
-    _, pulse, peak = SIGNALS[kind]
+    label, raster, order, ppm, pulse, peak, seed, frames, registers, coef, taps = trial
     sequence, timing = lone_sequence(raster, order, ppm, pulse, peak, frames, seed, coef, taps)
     rows = track(sequence, loop_settings(registers, raster, 0.0), 2 * taps - 1)
     figures = locked_figures(rows, timing, taps, frames // 2)
     late = [row for row in rows if row[0] >= frames // 2]
     figures["gain"] = rows[-1][5]
     figures["integrator"] = max(abs(row[6]) for row in late)
-    return kind, raster, figures
+    figures["peak"] = peak
+    return label, raster, figures
 
 
-def lone_study(arguments, registers, coef, taps):
-    """Loops of channels alone on the lane, by signal kind and raster."""
+def lone_seed(arguments, raster, order, ppm, run):
+    """Seed of one run; runs from the tenth on take seeds above those of the first ten."""
+    return arguments.seed + 1000 * raster + 100 * order + 10 * (ppm > 0) + run % 10 + 100000 * (run // 10)
+
+
+def lone_trials(arguments, registers, coef, taps):
+    """Channel runs of the lone-channel study: by signal kind, or by level."""
     trials = []
-    for kind, (orders, _, _) in SIGNALS.items():
-        for raster in (8, 6):
+    for raster in (8, 6):
+        if arguments.levels:
+            orders, pulse = LEVELS
+            peaks = np.linspace(*arguments.peaks, arguments.levels).round().astype(int)
+            label = f"QAM {arguments.peaks[0]}-{arguments.peaks[1]}"
+            for order in orders:
+                for ppm in LONE_PPM:
+                    for run, peak in enumerate(peaks):
+                        seed = (arguments.seed, raster, order, int(ppm > 0), run)
+                        trials.append((label, raster, order, ppm, pulse, int(peak), seed,
+                                       arguments.frames, registers, coef, taps))
+            continue
+        for kind, (orders, pulse, peak) in SIGNALS.items():
             for order in orders:
                 for ppm in LONE_PPM:
                     for run in range(arguments.lone):
-                        seed = arguments.seed + 1000 * raster + 100 * order + 10 * (ppm > 0) + run
-                        trials.append((kind, raster, order, ppm, seed, arguments.frames, registers, coef, taps))
+                        seed = lone_seed(arguments, raster, order, ppm, run)
+                        trials.append((kind, raster, order, ppm, pulse, peak, seed,
+                                       arguments.frames, registers, coef, taps))
+    return trials
+
+
+def lone_study(arguments, registers, coef, taps):
+    """Loops of channels alone on the lane, by signal kind or level and raster."""
+    trials = lone_trials(arguments, registers, coef, taps)
     with multiprocessing.Pool(arguments.workers) as pool:
         results = pool.map(lone_trial, trials)
 
     first = 2 * taps - 1
     rows = []
-    for kind in SIGNALS:
+    labels = list(dict.fromkeys(label for label, _, _ in results))
+    for label in labels:
         for raster in (8, 6):
-            figures = [item for item_kind, item_raster, item in results if (item_kind, item_raster) == (kind, raster)]
+            figures = [item for item_label, item_raster, item in results if (item_label, item_raster) == (label, raster)]
             gains = [item["gain"] for item in figures]
+            peaks = [item["peak"] for item in figures]
+            worst = max(figures, key=lambda item: abs(item["offset"]))
             rows.append({
                 "raster": f"{raster} MHz",
-                "signal": kind,
-                "peak": f"{SIGNALS[kind][2]}",
+                "signal": label,
+                "peak": f"{min(peaks)}" if min(peaks) == max(peaks) else f"{min(peaks)}-{max(peaks)}",
                 "runs": f"{len(figures)}",
                 "final gain": f"{min(gains)}-{max(gains)}",
                 "integrator max": f"{max(item['integrator'] for item in figures)}",
                 "acquired": spread(figures, "acquired", first),
                 "jitter max": f"{max(item['jitter'] for item in figures):.3f}",
-                "offset max": f"{max(abs(item['offset']) for item in figures):.3f}",
+                "offset mean": f"{np.mean([item['offset'] for item in figures]):+.3f}",
+                "offset spread": f"{np.std([item['offset'] for item in figures]):.3f}",
+                "offset max": f"{abs(worst['offset']):.3f}",
+                "at peak, gain": f"{worst['peak']}, {worst['gain']}",
                 "slips": f"{sum(item['slips'] for item in figures)}",
                 "first set": spread(figures, "first_set", first),
                 "set early": f"{sum(early(item) for item in figures)}",
@@ -240,18 +275,32 @@ def main():
     parser.add_argument("--seed", type=int, default=40)
     parser.add_argument("--lone", type=int, default=0,
                         help="instead, run this many channels alone on the lane for each order, offset and raster")
-    parser.add_argument("--workers", type=int, default=4, help="processes of the lone-channel study")
+    parser.add_argument("--levels", type=int, default=0,
+                        help="instead, run this many 64/256-QAM channels alone on the lane for each order, offset and "
+                             "raster, at largest lane values spread evenly over --peaks")
+    parser.add_argument("--peaks", type=int, nargs=2, default=LEVEL_PEAKS, metavar=("LOW", "HIGH"),
+                        help="largest lane values of the --levels study (default: %(default)s, "
+                             "the levels of the alternate-bin sub-bands)")
+    parser.add_argument("--taps", type=int, default=None,
+                        help="taps per branch of the prototype (default: the coefficient package's)")
+    parser.add_argument("--workers", type=int, default=4, help="processes of the lone-channel studies")
     arguments = parser.parse_args()
 
     taps, coef = chn.read_coefficients()
+    if arguments.taps is not None and arguments.taps != taps:
+        taps = arguments.taps
+        coef = prototype.quantize(prototype.design(taps), taps)
     registers = {0x11: arguments.loop, 0x12: arguments.target, 0x13: arguments.gain, 0x14: arguments.threshold}
-    study_text = (f"channels alone on bin {LONE_BIN}, {arguments.lone} runs per order and offset" if arguments.lone
+    lone = arguments.lone or arguments.levels
+    study_text = (f"channels alone on bin {LONE_BIN}, {lone} runs per order and offset" if lone
                   else f"slipping runs at {100 * arguments.step_error:g}% step error")
-    print(f"LOOP 0x{arguments.loop:04x}, AGC_TARGET 0x{arguments.target:04x}, AGC_GAIN0 0x{arguments.gain:04x}, "
+    print(f"TAPS {taps}, LOOP 0x{arguments.loop:04x}, AGC_TARGET 0x{arguments.target:04x}, AGC_GAIN0 0x{arguments.gain:04x}, "
           f"LOCK_THR 0x{arguments.threshold:04x}, {arguments.frames} frames, {study_text}")
     print("frames count from the first live frame (median/largest), jitter and offset are in symbols")
 
-    if arguments.lone:
+    if arguments.lone and arguments.levels:
+        parser.error("--lone and --levels are separate studies")
+    if lone:
         rows = lone_study(arguments, registers, coef, taps)
     else:
         rows = [study(raster, loading, arguments, registers, coef, taps) for raster in (8, 6) for loading in LOADINGS]

@@ -65,11 +65,59 @@ section 3). The lock flag set before the loop acquired in 14 of the 128 QAM
 channels, so the model's description no longer says that the flag stays
 clear until the loop has held the symbol centres.
 
-4 Not Checked
+4 Longer Runs
 =============
 
-The run is in the model only. The bench holds the RTL to the model on the
-test cases, but none of these signals was simulated on the RTL here. Levels
-between half and full scale were not run beyond these two, nor any other
-``AGC_TARGET``, loop setting, QPSK level or pulse shape, nor a channel with
-one occupied neighbour.
+The offsets above are the largest of 32 or 16 channels, and those of the
+sub-band study the largest of 13. A later run of the model measured how the
+offsets spread, with more channels and over the range of levels. The first
+command repeats the study above with 250 runs for each order and offset, the
+others run 64- and 256-QAM channels with root-raised-cosine pulses on bin 5
+at largest lane values spread evenly from 130 to 400 (at which the gains
+settle around those of the alternate-bin sub-bands) and from 400 to full
+scale. Runs from the tenth on take seeds of their own, so that the figures
+of ``--lone 8`` are unchanged.
+
+.. code-block:: text
+
+   python3 model/loop_gains.py --lone 250 --workers 8                       2 min 36 s
+   python3 model/loop_gains.py --levels 1000 --workers 8                    4 min 03 s
+   python3 model/loop_gains.py --levels 500 --peaks 400 2047 --workers 8    1 min 54 s
+   python3 model/loop_gains.py --levels 250 [--taps 6] --workers 3          TAPS 10 and 6
+
+Lines from the outputs (offsets in symbols):
+
+.. code-block:: text
+
+   largest lane value  130-400    130-400    400-2047   400-2047   2047       2047
+   raster              8 MHz      6 MHz      8 MHz      6 MHz      8 MHz      6 MHz
+   runs                4000       4000       2000       2000       1000       1000
+   final gain          541-2084   550-2091   97-663     105-637    93-158     96-155
+   offset mean         +0.014     +0.019     +0.015     +0.022     +0.016     +0.023
+   offset spread       0.008      0.010      0.019      0.023      0.026      0.030
+   offset max          0.041      0.057      0.077      0.108      0.090      0.129
+   slips               0          0          0          0          0          0
+
+At half scale the largest offsets were 0.061 and 0.075. QPSK with
+raised-cosine pulses slipped 853 and 1,627 times in 500 channels a raster
+and was held up to 0.449 and 0.490 symbol off centre. ``--levels 250`` gave
+largest offsets of 0.044 and 0.054 at ``TAPS`` 10 and 0.036 and 0.055 at
+``TAPS`` 6, with mean offsets within 0.001 of each other.
+
+The loops sit slightly late on average, and a sample's largest offset
+grows with the number of channels, so the 0.035 and 0.09 symbol that the
+integration notes gave were exceeded. They now bound the offset at 0.06
+symbol at the levels of the alternate-bin sub-bands and at 0.15 symbol up to
+full scale, each about four standard deviations above the mean, and put the
+QPSK figure at 0.49 symbol (Bonnethead-CHN Integration Notes, section 5).
+The reference model gives the table (Reference Model, section 3).
+
+5 Not Checked
+=============
+
+The runs are in the model only. The bench holds the RTL to the model on the
+test cases, but none of these signals was simulated on the RTL here. No
+other ``AGC_TARGET``, loop setting, QPSK level or pulse shape was run, nor a
+channel with one occupied neighbour. The bounds are set from the runs'
+spread, about four standard deviations above the mean; no run shows that no
+channel lies beyond them.

@@ -288,9 +288,10 @@ release 1.1's rule instead of sharing one macro with it.
   alike, but was not run in the lock-flag study.
 - The timing loop's scope (64- and 256-QAM with root-raised-cosine pulses,
   up to a lane at full scale) rests on the model alone (`runs/loop_lone.rst`).
-  A strong channel alone on the lane is held up to 0.083 symbol off centre,
-  and QPSK with raised-cosine pulses can slip. The integration notes exclude
-  such signals.
+  A strong channel alone on the lane was held up to 0.129 symbol off centre
+  in 1,000 model runs a raster, and QPSK with raised-cosine pulses can slip.
+  The integration notes exclude such signals. Their offset bounds lie about
+  four standard deviations above the runs' mean; no limit is proven.
 - The commit case of the test vectors is release 1.0's. Under release 1.1 its
   lock status depends on the boundary, so the bench of release 1.1 holds the
   slot whose step changes to the rules of a restart instead of to a list.
