@@ -64,7 +64,6 @@ SIGNALS = {
     "QAM half": ((64, 256), cases.rrc, 1024),
     "QPSK RC full": ((4,), raised_cosine, 2047),
 }
-LEVELS = ((64, 256), cases.rrc)
 
 
 def lone_sequence(raster, order, ppm, pulse, peak, frames, seed, coef, taps):
@@ -204,26 +203,24 @@ def lone_seed(arguments, raster, order, ppm, run):
 
 
 def lone_trials(arguments, registers, coef, taps):
-    """Channel runs of the lone-channel study: by signal kind, or by level."""
+    """Channel runs of the lone-channel study: by signal kind, or QAM by level."""
+    if arguments.levels:
+        orders, pulse, _ = SIGNALS["QAM full"]
+        peaks = [int(peak) for peak in np.linspace(*arguments.peaks, arguments.levels).round()]
+        kinds = [(f"QAM {arguments.peaks[0]}-{arguments.peaks[1]}", orders, pulse, peaks)]
+    else:
+        kinds = [(kind, orders, pulse, [peak] * arguments.lone) for kind, (orders, pulse, peak) in SIGNALS.items()]
     trials = []
     for raster in (8, 6):
-        if arguments.levels:
-            orders, pulse = LEVELS
-            peaks = np.linspace(*arguments.peaks, arguments.levels).round().astype(int)
-            label = f"QAM {arguments.peaks[0]}-{arguments.peaks[1]}"
+        for label, orders, pulse, peaks in kinds:
             for order in orders:
                 for ppm in LONE_PPM:
                     for run, peak in enumerate(peaks):
-                        seed = (arguments.seed, raster, order, int(ppm > 0), run)
-                        trials.append((label, raster, order, ppm, pulse, int(peak), seed,
-                                       arguments.frames, registers, coef, taps))
-            continue
-        for kind, (orders, pulse, peak) in SIGNALS.items():
-            for order in orders:
-                for ppm in LONE_PPM:
-                    for run in range(arguments.lone):
-                        seed = lone_seed(arguments, raster, order, ppm, run)
-                        trials.append((kind, raster, order, ppm, pulse, peak, seed,
+                        if arguments.levels:
+                            seed = (arguments.seed, raster, order, int(ppm > 0), run)
+                        else:
+                            seed = lone_seed(arguments, raster, order, ppm, run)
+                        trials.append((label, raster, order, ppm, pulse, peak, seed,
                                        arguments.frames, registers, coef, taps))
     return trials
 

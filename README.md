@@ -156,7 +156,7 @@ left whole, and its abstract is release 1.3's byte for byte. Releases 1.0 to
 The lock check compared the clean checkout with the locked folder beside it
 and passed in all five. Commits after `cb473e8` change documents, records,
 the DRC seed lists and the model's loop study only. No sign-off ran on them,
-and CI passed on `ec6b546`.
+and CI passed on `2d5af88`.
 
 The fix (`runs/fix_1_4.rst`): `eco/status/rtl.patch` puts the commit
 pending state, the request or the synchronized acknowledgement that already
